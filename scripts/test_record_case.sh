@@ -37,6 +37,7 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+driver=$root/tests/cases/qar_case_driver.sv
 bench=$root/tests/cases/$top.sv
 
 list=$(jq -er '.files[]' "$root/design.json") || fail "cannot read the file list of design.json"
@@ -46,7 +47,7 @@ sources=()
 for file in "${rtl[@]}"; do
   sources+=("$root/$file")
 done
-sources+=("$root/sim/fakeregfile_128x64.v" "$cells" "$bench")
+sources+=("$root/sim/fakeregfile_128x64.v" "$cells" "$driver" "$bench")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing source $file"
 done

@@ -8,356 +8,71 @@ module qar_c7_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  // ==========================================================================
-  // Settings
-  // ==========================================================================
-
-  localparam longint CLK_LOW_PS   = 556;
-  localparam longint CLK_HIGH_PS  = 555;
-  localparam longint CFG_HALF_PS  = 5000;
-  localparam int     SETTLE       = 24;
-  localparam int     WAIT_LIMIT   = 200;
-  localparam int     CSR_LIMIT    = 80;
-
-  localparam logic [10:0] SERIES = {3'd2, 8'h31};
-
-  localparam logic [1:0] KIND_ACK    = 2'd0;
-  localparam logic [1:0] KIND_REJECT = 2'd1;
-  localparam logic [1:0] KIND_FILL   = 2'd2;
-
-  localparam logic [2:0] RESULT_APPLIED = 3'd0;
-  localparam logic [2:0] RESULT_CLAIMED = 3'd5;
-
-  localparam logic [1:0] CLASS_FRESH = 2'd0;
-  localparam logic [1:0] CLASS_LATE  = 2'd1;
-
-  localparam logic [15:0] ADDR_SEQ_EXPECT = 16'h0008;
-
   localparam logic [15:0] V2_BID_PRICE = 16'd2001;
   localparam logic [15:0] V2_BID_SIZE  = 16'd700;
   localparam logic [15:0] V2_ASK_SIZE  = 16'd900;
   localparam logic [15:0] FILL_QTY     = 16'd100;
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
-  logic         clk;
-  logic         rst_n;
-  logic         cfg_clk;
-  logic         cfg_rst_n;
-  logic         ev_valid;
-  logic [111:0] ev_data;
-  logic         pos_valid;
-  logic [159:0] pos_data;
-  logic         leg_valid;
-  logic [111:0] leg_data;
-  logic         leg_ready;
-  logic         exc_valid;
-  logic [63:0]  exc_data;
-  logic         exc_ready;
-  logic         csr_req;
-  logic         csr_we;
-  logic [15:0]  csr_addr;
-  logic [31:0]  csr_wdata;
-  logic         csr_ack;
-  logic [31:0]  csr_rdata;
-  logic         scan_en;
-  logic [11:0]  scan_in;
-  logic [11:0]  scan_out;
-
-  qar_top dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .cfg_clk   (cfg_clk),
-    .cfg_rst_n (cfg_rst_n),
-    .ev_valid  (ev_valid),
-    .ev_data   (ev_data),
-    .pos_valid (pos_valid),
-    .pos_data  (pos_data),
-    .leg_valid (leg_valid),
-    .leg_data  (leg_data),
-    .leg_ready (leg_ready),
-    .exc_valid (exc_valid),
-    .exc_data  (exc_data),
-    .exc_ready (exc_ready),
-    .csr_req   (csr_req),
-    .csr_we    (csr_we),
-    .csr_addr  (csr_addr),
-    .csr_wdata (csr_wdata),
-    .csr_ack   (csr_ack),
-    .csr_rdata (csr_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  initial begin : clock_core
-    clk = 1'b0;
-    forever begin
-      #(CLK_LOW_PS * 1ps);
-      clk = 1'b1;
-      #(CLK_HIGH_PS * 1ps);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin : clock_cfg
-    cfg_clk = 1'b0;
-    forever begin
-      #(CFG_HALF_PS * 1ps);
-      cfg_clk = 1'b1;
-      #(CFG_HALF_PS * 1ps);
-      cfg_clk = 1'b0;
-    end
-  end
-
-  // ==========================================================================
-  // Verdict
-  // ==========================================================================
-
-  bit done;
-
-  function automatic void fail(string reason);
-    if (done) return;
-    done = 1'b1;
-    $display("BENCH FAIL: %s", reason);
-    $finish;
-  endfunction
-
-  initial begin : watchdog
-    #(20us);
-    fail("watchdog: the run did not finish within 20 us");
-  end
-
-  // ==========================================================================
-  // Words at the ports
-  // ==========================================================================
-
-  function automatic logic [111:0] event_word(logic [1:0] kind, logic [7:0] version,
-                                              logic [31:0] seq, logic [25:0] match_id);
-    logic [111:0] word;
-    word          = '0;
-    word[1:0]     = kind;
-    word[12:2]    = SERIES;
-    word[20:13]   = version;
-    word[52:21]   = seq;
-    word[111:86]  = match_id;
-    return word;
-  endfunction
-
-  function automatic logic [111:0] fill_word(logic [7:0] version, logic [31:0] seq,
-                                             logic side, logic [15:0] qty,
-                                             logic [15:0] price, logic [25:0] match_id);
-    logic [111:0] word;
-    word         = event_word(KIND_FILL, version, seq, match_id);
-    word[53]     = side;
-    word[69:54]  = qty;
-    word[85:70]  = price;
-    return word;
-  endfunction
-
-  function automatic logic [111:0] leg_word(logic [7:0] version, logic [15:0] bid_price,
-                                            logic [15:0] bid_size, logic [15:0] ask_price,
-                                            logic [15:0] ask_size);
-    logic [111:0] word;
-    word          = '0;
-    word[10:0]    = SERIES;
-    word[18:11]   = version;
-    word[34:19]   = bid_price;
-    word[50:35]   = bid_size;
-    word[66:51]   = ask_price;
-    word[82:67]   = ask_size;
-    word[111:83]  = 29'(version);
-    return word;
-  endfunction
-
-  function automatic string update_text(logic [159:0] update);
-    return $sformatf("result=%0d kind=%0d class=%0d slot=%0d series=%0h version=%0d seq=%0d side=%0d remaining=%0d state=%b new=%0d",
-                     update[2:0], update[5:4], update[7:6], update[9:8], update[20:10],
-                     update[28:21], update[60:29], update[61], update[125:110],
-                     update[158:152], update[159]);
-  endfunction
-
-  // ==========================================================================
-  // Update monitor
-  // ==========================================================================
-
-  // Outputs are sampled at the falling edge, half a cycle clear of the
-  // rising edge that drives them.
-  logic [159:0] updates [$];
-
-  always @(negedge clk) begin : monitor
-    if (pos_valid) updates.push_back(pos_data);
-  end
-
-  // ==========================================================================
-  // Drivers
-  // ==========================================================================
-
-  task automatic idle(int cycles);
-    repeat (cycles) @(negedge clk);
-  endtask
-
-  task automatic send_event(logic [111:0] word);
-    @(negedge clk);
-    ev_valid = 1'b1;
-    ev_data  = word;
-    @(negedge clk);
-    ev_valid = 1'b0;
-    ev_data  = '0;
-  endtask
-
-  task automatic register_leg(logic [111:0] word, string label);
-    bit taken;
-    int cycles;
-    @(negedge clk);
-    leg_valid = 1'b1;
-    leg_data  = word;
-    taken     = 1'b0;
-    cycles    = 0;
-    while (!taken) begin
-      taken = leg_ready;
-      @(negedge clk);
-      cycles++;
-      if (cycles > WAIT_LIMIT) fail($sformatf("%s was never taken, leg_ready stayed low", label));
-    end
-    leg_valid = 1'b0;
-    leg_data  = '0;
-  endtask
-
-  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] data,
-                            output logic [31:0] read_data);
-    int cycles;
-    @(negedge cfg_clk);
-    csr_we    = write;
-    csr_addr  = address;
-    csr_wdata = data;
-    @(negedge cfg_clk);
-    csr_req = 1'b1;
-    cycles  = 0;
-    while (!csr_ack) begin
-      @(negedge cfg_clk);
-      cycles++;
-      if (cycles > CSR_LIMIT) fail($sformatf("csr_ack did not rise for address %h", address));
-    end
-    read_data = csr_rdata;
-    csr_req   = 1'b0;
-    cycles    = 0;
-    while (csr_ack) begin
-      @(negedge cfg_clk);
-      cycles++;
-      if (cycles > CSR_LIMIT) fail($sformatf("csr_ack did not fall for address %h", address));
-    end
-  endtask
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  task automatic expect_identity(int position, logic [1:0] kind, logic [7:0] version,
-                                 logic [31:0] seq, logic [1:0] update_class, string label);
-    logic [159:0] update;
-    update = updates[position];
-    if (update[5:4] != kind || update[20:10] != SERIES || update[28:21] != version ||
-        update[60:29] != seq || update[7:6] != update_class)
-      fail($sformatf("%s: update %0d is not the expected event (class %0d expected), got %s",
-                     label, position, update_class, update_text(update)));
-  endtask
+  qar_case_driver driver ();
 
   // ==========================================================================
   // History of case C7
   // ==========================================================================
 
   initial begin : main
-    logic [31:0]  read_data;
     logic [159:0] ack_update;
     logic [159:0] fill_update;
 
-    done      = 1'b0;
-    rst_n     = 1'b0;
-    cfg_rst_n = 1'b0;
-    ev_valid  = 1'b0;
-    ev_data   = '0;
-    leg_valid = 1'b0;
-    leg_data  = '0;
-    exc_ready = 1'b1;
-    csr_req   = 1'b0;
-    csr_we    = 1'b0;
-    csr_addr  = '0;
-    csr_wdata = '0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
-
-    // Both resets
-    idle(6);
-    rst_n = 1'b1;
-    repeat (3) @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
-    repeat (4) @(negedge cfg_clk);
-    idle(6);
+    driver.start();
 
     // Seq 2 held missing once seq 3 arrives, so the ack of v2 is late
-    csr_access(1'b1, ADDR_SEQ_EXPECT, 32'd1, read_data);
-    csr_access(1'b0, ADDR_SEQ_EXPECT, 32'd0, read_data);
-    if (read_data != 32'd1) fail($sformatf("SEQ_EXPECT reads %0d after writing 1", read_data));
-    idle(4);
+    driver.load_seq_expect(32'd1);
+    driver.idle(4);
 
     // Slice order: reject v1, reject v3, reg v1, reg v2, reg v3, ack v2
-    send_event(event_word(KIND_REJECT, 8'd1, 32'd1, 26'd1));
-    idle(SETTLE);
-    send_event(event_word(KIND_REJECT, 8'd3, 32'd3, 26'd3));
-    idle(SETTLE);
-    register_leg(leg_word(8'd1, 16'd1001, 16'd1200, 16'd1002, 16'd800), "registration v1");
-    idle(SETTLE);
-    register_leg(leg_word(8'd2, V2_BID_PRICE, V2_BID_SIZE, 16'd2002, V2_ASK_SIZE), "registration v2");
-    idle(SETTLE);
-    register_leg(leg_word(8'd3, 16'd3001, 16'd500, 16'd3002, 16'd600), "registration v3");
-    idle(SETTLE);
-    send_event(event_word(KIND_ACK, 8'd2, 32'd2, 26'd2));
-    idle(SETTLE);
+    driver.send_event(driver.event_word(driver.KIND_REJECT, 8'd1, 32'd1, 26'd1));
+    driver.idle(driver.SETTLE);
+    driver.send_event(driver.event_word(driver.KIND_REJECT, 8'd3, 32'd3, 26'd3));
+    driver.idle(driver.SETTLE);
+    driver.register_leg(driver.leg_word(8'd1, 16'd1001, 16'd1200, 16'd1002, 16'd800), "registration v1");
+    driver.idle(driver.SETTLE);
+    driver.register_leg(driver.leg_word(8'd2, V2_BID_PRICE, V2_BID_SIZE, 16'd2002, V2_ASK_SIZE), "registration v2");
+    driver.idle(driver.SETTLE);
+    driver.register_leg(driver.leg_word(8'd3, 16'd3001, 16'd500, 16'd3002, 16'd600), "registration v3");
+    driver.idle(driver.SETTLE);
+    driver.send_event(driver.event_word(driver.KIND_ACK, 8'd2, 32'd2, 26'd2));
+    driver.idle(driver.SETTLE);
 
     // Fill on the bid side of v2
-    send_event(fill_word(8'd2, 32'd4, 1'b0, FILL_QTY, V2_BID_PRICE, 26'd4));
-    idle(SETTLE);
+    driver.send_event(driver.fill_word(8'd2, 32'd4, 1'b0, FILL_QTY, V2_BID_PRICE, 26'd4));
+    driver.idle(driver.SETTLE);
 
-    foreach (updates[i]) $display("update %0d: %s", i, update_text(updates[i]));
-    if (updates.size() != 4) fail($sformatf("%0d position updates seen, expected 4", updates.size()));
+    driver.show_updates(4);
 
     // The history was driven as intended
-    expect_identity(0, KIND_REJECT, 8'd1, 32'd1, CLASS_FRESH, "reject v1");
-    expect_identity(1, KIND_REJECT, 8'd3, 32'd3, CLASS_FRESH, "reject v3");
-    expect_identity(2, KIND_ACK, 8'd2, 32'd2, CLASS_LATE, "ack v2");
-    expect_identity(3, KIND_FILL, 8'd2, 32'd4, CLASS_FRESH, "fill v2");
-    if (updates[0][2:0] != RESULT_CLAIMED)
-      fail($sformatf("reject v1 did not reach the slice ahead of its registration: %s", update_text(updates[0])));
-    if (updates[1][2:0] != RESULT_CLAIMED)
-      fail($sformatf("reject v3 did not reach the slice ahead of its registration: %s", update_text(updates[1])));
-    if (updates[3][61] != 1'b0)
-      fail($sformatf("fill v2 is not on the bid side: %s", update_text(updates[3])));
+    driver.expect_identity(0, driver.KIND_REJECT, 8'd1, 32'd1, driver.CLASS_FRESH, "reject v1");
+    driver.expect_identity(1, driver.KIND_REJECT, 8'd3, 32'd3, driver.CLASS_FRESH, "reject v3");
+    driver.expect_identity(2, driver.KIND_ACK, 8'd2, 32'd2, driver.CLASS_LATE, "ack v2");
+    driver.expect_identity(3, driver.KIND_FILL, 8'd2, 32'd4, driver.CLASS_FRESH, "fill v2");
+    driver.expect_claimed(0, "reject v1");
+    driver.expect_claimed(1, "reject v3");
+    if (driver.updates[3][61] != 1'b0)
+      driver.fail($sformatf("fill v2 is not on the bid side: %s", driver.update_text(driver.updates[3])));
 
     // Ack of v2 applied, with v2 registered in LIVE
-    ack_update = updates[2];
-    if (ack_update[2:0] != RESULT_APPLIED || !ack_update[152] || ack_update[156] ||
+    ack_update = driver.updates[2];
+    if (ack_update[2:0] != driver.RESULT_APPLIED || !ack_update[152] || ack_update[156] ||
         ack_update[125:110] != V2_BID_SIZE)
-      fail($sformatf("case C7: ack v2 must be APPLIED with LIVE valid, unclaimed and holding bid size %0d, got %s",
-                     V2_BID_SIZE, update_text(ack_update)));
+      driver.fail($sformatf("case C7: ack v2 must be APPLIED with LIVE valid, unclaimed and holding bid size %0d, got %s",
+                            V2_BID_SIZE, driver.update_text(ack_update)));
 
     // Fill drawn from the registered bid size of v2
-    fill_update = updates[3];
-    if (fill_update[2:0] != RESULT_APPLIED || fill_update[125:110] != V2_BID_SIZE - FILL_QTY)
-      fail($sformatf("case C7: fill v2 must be APPLIED with remaining %0d, got %s",
-                     V2_BID_SIZE - FILL_QTY, update_text(fill_update)));
+    fill_update = driver.updates[3];
+    if (fill_update[2:0] != driver.RESULT_APPLIED || fill_update[125:110] != V2_BID_SIZE - FILL_QTY)
+      driver.fail($sformatf("case C7: fill v2 must be APPLIED with remaining %0d, got %s",
+                            V2_BID_SIZE - FILL_QTY, driver.update_text(fill_update)));
 
-    if (!done) begin
-      done = 1'b1;
-      $display("BENCH PASS");
-      $finish;
-    end
+    driver.pass();
   end
 
 endmodule
