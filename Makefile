@@ -20,6 +20,7 @@ FORCE:
 
 -include flow/slice/slice.mk
 -include flow/top/top.mk
+-include flow/top/feed_points.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -41,3 +42,9 @@ test-c6:
 
 test-c7:
 	bash scripts/test_record_case.sh c7
+
+# Rebuilds every level to GDS and runs the sign-off command and the own
+# checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -118,6 +118,20 @@ offset centres a VSS strap on the die's horizontal centre line, which is the
 spine's, so the whole grid maps onto itself, net for net, under MX. The rails
 reach M7 through via stacks at every crossing.
 
+The top is fed from a grid of bumps on M9. Each net's M9 straps are 21.6 um
+apart, and a net has a bump on every second of its straps and every 43.2 um
+along it, so the bump pitch is 43.2 um in both directions for each net. The
+VSS bumps are offset from the VDD bumps by 21.6 um along the straps and by
+10.8 um across them, because an offset of 21.6 um across would fall on a VDD
+strap. VSS rows run through the die's centre line, which gives 65 VSS and 52
+VDD bumps. The sign-off IR run is fed at exactly these points, which
+``make feed-points`` generates from the grid.
+
+The M7 straps land on every M6 strap of a slice every 10.8 um for each net.
+The columns' origins are not multiples of 10.8 um, so a slice receives 121 to
+144 landings on each net. The slice's own IR run is fed at the landings of
+``g_slice[2].u_slice``, the sparsest placement on both nets.
+
 Two cut pitches are set explicitly, because pdngen's default arrays break the
 deck's cut spacing. V6 (M6 to M7, 32 nm cuts) has a pitch of 0.078 um and V8
 (M8 to M9, 40 nm cuts) one of 0.114 um. M8 and M9 have no resistance in the
@@ -164,3 +178,29 @@ the ``SDFHxN`` of the same drive and Vt, under its own name, as in the slice.
 SE is tied to ``scan_en`` and SI to the flop's own QN until the chains are
 stitched. The six flops with an asynchronous reset, in the reset
 synchronizers, have no scan twin and are left as they are.
+
+9. Scan Chains
+==============
+
+The chains are stitched after global placement, before repair, so that
+repair and the clock tree see them. Each level splits its scan flops into
+bands of equal count from south to north and threads each band from west to
+east through SI and QN. ``SDFHxN`` has only QN, so every stage inverts. A
+synchronizer's first stage is never the last flop of a chain. The chains are
+listed below.
+
+=========== ============================================ =====================
+Chain       Contents                                     End
+=========== ============================================ =====================
+0 to 7      chain k of slices 0 to 7 in turn             ``scan_end_k``, a
+                                                         rising-edge flop at
+                                                         the scan pins
+8 to 10     the top's ``clk`` flops, a third each        ``scan_out``
+11          the top's ``cfg_clk`` flops                  ``scan_out``
+=========== ============================================ =====================
+
+In the slice, each of the eight chains holds 174 or 175 flops and ends in a
+lockup latch (``scan_lockup_k``, ``DLLx1``, transparent while the clock is
+low) on its last flop's clock. ``scan_end_k`` retimes the latch's output to
+the rising edge before ``scan_out``. Each level writes its chains to
+``reports/scan_chains.rpt``.

@@ -28,10 +28,10 @@ step() {
   fi
 }
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources, with coverage from RTL freeze on
 step lock           signoff lock
-step slice_function signoff run signoff/qar_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
-step top_function   signoff run signoff/qar_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+step slice_function signoff run signoff/qar_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_function
+step top_function   signoff run signoff/qar_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Flow of the main partition through placement
 step slice_place    make slice-place THREADS="${THREADS:-8}"

@@ -3,7 +3,7 @@
 # Sign-off configuration of the slice partition
 # ============================================================================
 
-include = "signoff/qar_slice.limits.toml"
+include = ["signoff/qar_slice.limits.toml", "signoff/qar_slice_power.toml"]
 design  = "designs/qar_slice.json"
 
 [files]
@@ -83,6 +83,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout, and scan_en also drives the clock gates' test enable"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, transparent while clk is low, so that the next slice's chain takes the bit half a cycle later"
 
 # ----------------------------------------------------------------------------
 # Macros

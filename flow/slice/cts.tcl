@@ -218,13 +218,30 @@ dict set summary tree_hold_ff_ps  [format %.1f [sta::worst_slack -min -corner FF
 # Timing repair and legalisation
 # ----------------------------------------------------------------------------
 
+# Slew, capacitance and fanout are repaired at both corners, since the
+# placement's repair saw only SS and left FF slew misses on a long net.
+repair_design -slew_margin 10 -cap_margin 10
+
+# The functional SDC holds scan_en at 0, which hides the shift paths from
+# scan input to scan input. The case is lifted during repair, so that they
+# get hold buffers too, and set again for the reports.
+set enable_port [get_ports scan_en]
+unset_case_analysis $enable_port
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # The record update loop keeps 50 ps of setup for a later ECO, so setup is
-# repaired with a wider margin. The hold buffers that follow land partly on
-# the macros' write data, so setup is repaired once more without removing
-# them.
+# repaired with a wider margin. Hold takes 15 ps, since flat timing reads
+# hold inside a partition some picoseconds worse than the partition alone.
+# The 1,400 short scan paths need that many buffers again, which passes the
+# resizer's default cap of 20% of the cells (RSZ-0060) with plain buffers,
+# so the kit's hold cells are freed for this repair alone. The hold buffers
+# land partly on the macros' write data, so setup is repaired once more
+# without removing them.
 repair_timing -setup -setup_margin 60 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal
+set_case_analysis 0 $enable_port
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 tee -variable legal_log {check_placement -verbose}
 if {[regexp -line {^\[ERROR DPL-[0-9]+\].*$} $legal_log line]} {

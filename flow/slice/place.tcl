@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failures {}
+file mkdir $build/reports
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -42,6 +43,37 @@ if {[llength $failures] > 0} {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.62
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Eight chains of equal length, each ending in a lockup latch on its last
+# flop's clock, so that chain k of the next slice takes the bit half a
+# cycle later
+source flow/common/scan_stitch.tcl
+set scan_total [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+set scan_flops [scan_flops_of $block clk]
+if {$scan_total == 0 || [llength $scan_flops] != $scan_total} {
+  error "place: [llength $scan_flops] of $scan_total scan flops are clocked from clk"
+}
+
+set listing {}
+set index 0
+foreach chain [scan_split $scan_flops 8] {
+  set chain  [scan_keep_sync_off_end $chain]
+  set input  [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set output [scan_free_output $block "scan_out\[$index\]"]
+  set last_qn [scan_thread $block $chain $input]
+
+  set last [lindex $chain end]
+  lassign [$last getLocation] x y
+  scan_add_cell $block DLLx1_ASAP7_75t_L scan_lockup_$index $x $y \
+    [dict create CLK [[$last findITerm CLK] getNet] D $last_qn Q $output]
+  lappend listing [list $index [llength $chain] lockup [[lindex $chain 0] getName] [$last getName]]
+  incr index
+}
+scan_write_chains $build/reports/scan_chains.rpt $listing
 
 # ----------------------------------------------------------------------------
 # Port buffers and design repair

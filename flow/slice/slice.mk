@@ -72,7 +72,7 @@ $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/hash/pdn
 
 $(SLICE_BUILD)/hash/place: $(SLICE_BUILD)/pdn.odb FORCE
 	@flow/update_hash.sh $@ $< $(SLICE_SDC) $(SLICE_COMMON) flow/slice/place.tcl \
-	  flow/common/report_timing.tcl
+	  flow/common/report_timing.tcl flow/common/scan_stitch.tcl
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/hash/place
 	$(call slice_openroad,flow/slice/place.tcl,place)
@@ -195,3 +195,25 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.odb flow/common/layout_picture.py
 	  > $(SLICE_BUILD)/logs/picture.log 2>&1
 
 slice-picture: $(SLICE_BUILD)/place.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------------
+
+# Abstract, timing views of each corner, layout, netlist, parasitics and the
+# constraints the views were written from, in one folder
+SLICE_HANDOFF = $(SLICE_BUILD)/handoff
+
+$(SLICE_HANDOFF)/READY: $(SLICE_BUILD)/views/ROUTED $(SLICE_BUILD)/final.gds
+	@rm -rf $(SLICE_HANDOFF)
+	@mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_BUILD)/views/qar_slice.lef $(SLICE_BUILD)/views/qar_slice_ss.lib \
+	  $(SLICE_BUILD)/views/qar_slice_tt.lib $(SLICE_BUILD)/views/qar_slice_ff.lib $(SLICE_HANDOFF)/
+	cp $(SLICE_BUILD)/final.gds $(SLICE_HANDOFF)/qar_slice.gds
+	cp $(SLICE_BUILD)/final.v $(SLICE_HANDOFF)/qar_slice.v
+	cp $(SLICE_BUILD)/route.spef $(SLICE_HANDOFF)/qar_slice.spef
+	cp $(SLICE_BUILD)/views/qar_slice_views_ss.sdc $(SLICE_HANDOFF)/qar_slice.sdc
+	cd $(SLICE_HANDOFF) && sha256sum qar_slice* > READY
+
+.PHONY: slice-handoff
+slice-handoff: $(SLICE_HANDOFF)/READY

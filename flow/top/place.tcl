@@ -39,6 +39,60 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/common/scan_stitch.tcl
+set scan_total [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+set core_flops [scan_flops_of $block clk]
+set cfg_flops  [scan_flops_of $block cfg_clk]
+if {[llength $core_flops] + [llength $cfg_flops] != $scan_total} {
+  error "place: [llength $core_flops] clk and [llength $cfg_flops] cfg_clk scan flops of $scan_total"
+}
+
+# Chains 8 to 10 hold the clk flops and chain 11 the cfg_clk flops alone
+set listing {}
+set index 8
+foreach chain [concat [scan_split $core_flops 3] [scan_split $cfg_flops 1]] {
+  set chain  [scan_keep_sync_off_end $chain]
+  set input  [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set output [scan_free_output $block "scan_out\[$index\]"]
+  set last_qn [scan_thread $block $chain $input]
+
+  # The port takes the last flop's output net directly
+  set port [$block findBTerm "scan_out\[$index\]"]
+  $port connect $last_qn
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+  lappend listing [list $index [llength $chain] port [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  incr index
+}
+
+# Chains 0 to 7 leave the last slice through its lockup latch, which changes
+# half a cycle late, so a rising-edge flop near the scan pins retimes them
+# before scan_out
+set clock [[$block findBTerm clk] getNet]
+set last_slice [$block findInst {g_slice\[7\].u_slice}]
+if {$last_slice eq "NULL"} {
+  error {place: no instance g_slice\[7\].u_slice}
+}
+for {set index 0} {$index < 8} {incr index} {
+  set from_slice [[$last_slice findITerm "scan_out\[$index\]"] getNet]
+  if {$from_slice eq "NULL"} {
+    set from_slice [odb::dbNet_create $block "scan_slice_out_$index"]
+    [$last_slice findITerm "scan_out\[$index\]"] connect $from_slice
+  }
+  set output [scan_free_output $block "scan_out\[$index\]"]
+  set pin [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]
+  set box [$pin getBBox]
+  scan_add_cell $block DFFHQNx1_ASAP7_75t_L scan_end_$index [$box xMin] [expr {[$box yMax] + 2000}] \
+    [dict create CLK $clock D $from_slice QN $output]
+  lappend listing [list $index "8 slices + 1" end_flop "g_slice\[0\].u_slice" scan_end_$index]
+}
+scan_write_chains $reports/scan_chains.rpt [lsort -integer -index 0 $listing]
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

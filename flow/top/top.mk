@@ -8,6 +8,8 @@ TOP_RTL       ?= $(wildcard rtl/*.sv)
 TOP_SDC       ?= constraints/qar_top_func.sdc
 TOP_SLICE_LEF ?= $(BUILD)/qar_slice/views/qar_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/qar_slice/views/qar_slice_ss.lib
+TOP_SLICE_FF_LIB ?= $(BUILD)/qar_slice/views/qar_slice_ff.lib
+TOP_SLICE_GDS ?= $(BUILD)/qar_slice/final.gds
 
 ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
 TOP_VTS       := LVT RVT SLVT
@@ -24,8 +26,13 @@ TOP_SS_LIBS := $(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7
                $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                $(TOP_SLICE_LIB)
 
+TOP_FF_LIBS := $(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
+               $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+               $(TOP_SLICE_FF_LIB)
+
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
            TOP_LEFS="$(TOP_LEFS)" TOP_SS_LIBS="$(TOP_SS_LIBS)" \
+           TOP_FF_LIBS="$(TOP_FF_LIBS)" \
            TOP_DONT_USE="$(TOP_DONT_USE)"
 
 # Each stage runs in its own session and stops the build on a Tcl error. A
@@ -37,13 +44,16 @@ define top_openroad
 	  2>&1 | tee $(TOP_OUT)/logs/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-place-report
+.PHONY: top-synth top-floorplan top-pdn top-place top-place-report top-cts top-route top-final
 
 top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-pdn: $(TOP_OUT)/pdn.odb
 top-place: $(TOP_OUT)/place.odb
 top-place-report: $(TOP_OUT)/reports/congestion.rpt
+top-cts: $(TOP_OUT)/cts.odb
+top-route: $(TOP_OUT)/route.odb
+top-final: $(TOP_OUT)/final.gds
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -64,7 +74,17 @@ $(TOP_OUT)/hash/pdn: FORCE | $(TOP_OUT)/floorplan.odb
 
 $(TOP_OUT)/hash/place: FORCE | $(TOP_OUT)/pdn.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/pdn.odb $(TOP_SDC) $(TOP_SLICE_LIB) \
-	  flow/top/place.tcl
+	  flow/top/place.tcl flow/common/scan_stitch.tcl
+
+$(TOP_OUT)/hash/cts: FORCE | $(TOP_OUT)/place.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_SLICE_LIB) \
+	  $(TOP_SLICE_FF_LIB) flow/top/cts.tcl
+
+$(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl
+
+$(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/route.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb flow/top/final.tcl
 
 $(TOP_OUT)/hash/place-report: FORCE | $(TOP_OUT)/place.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/place.odb flow/top/congestion.tcl
@@ -98,6 +118,37 @@ $(TOP_OUT)/pdn.odb: $(TOP_OUT)/hash/pdn
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/hash/place
 	$(call top_openroad,place)
+
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
+	$(call top_openroad,cts)
+
+$(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
+	$(call top_openroad,route)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/hash/final
+	$(call top_openroad,final)
+
+# The slice's layout is merged from its own GDS. The fakeregfile has no
+# layout, so its cell stays empty. Any other warning from the stream stops
+# the stage, apart from the DEF's unit and KLayout's joining of path ends.
+$(TOP_OUT)/klayout.lyt: $(SLICE_LYT) $(TOP_SLICE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.tmp \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir /
+	sed 's#<lef-files>#&/#g' $@.tmp > $@
+	@rm -f $@.tmp
+	@! grep -q '<lef-files>/\.' $@ || { echo "klayout.lyt: relative LEF path"; rm -f $@; exit 1; }
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TOP_SLICE_GDS)
+	@rm -f $@
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz \
+	  -rd design_name=qar_top -rd in_def=$(abspath $(TOP_OUT))/final.def \
+	  -rd in_files="$(SLICE_GDS) $(abspath $(TOP_SLICE_GDS))" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(abspath $(TOP_OUT))/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/gds.log 2>&1 \
+	  || { tail -n 40 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
+	@! grep -in "warn\|error" $(TOP_OUT)/logs/gds.log \
+	  | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match\|Joining path" \
+	  || { rm -f $@; exit 1; }
 
 # The GUI session returns 0 even when its script fails, so its outputs are
 # removed first and must exist afterwards.

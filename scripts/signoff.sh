@@ -1,0 +1,65 @@
+#!/bin/bash
+# ============================================================================
+# signoff.sh
+# Full build of both levels and every sign-off check
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+mkdir -p build/signoff_all
+summary=build/signoff_all/summary.txt
+: > "$summary"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_all/${name}.log
+  echo "== ${name}: $*"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    printf "%-16s pass  %6d s\n" "$name" $((SECONDS - start)) | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    printf "%-16s FAIL  %6d s  %s\n" "$name" $((SECONDS - start)) "$log" | tee -a "$summary"
+    tail -n 15 "$log" | sed 's/^/   | /'
+  fi
+  grep -h "^SIGNOFF " "$log" | tail -n 1 | sed "s/^/   ${name}: /" | tee -a "$summary"
+}
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+step slice_layout   make slice-final slice-views-route THREADS="$threads"
+step top_layout     make top-final THREADS="$threads"
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+# The top's levels check reads the slice's run from its default folder
+step slice_signoff  signoff run signoff/qar_slice.toml
+step top_signoff    signoff run signoff/qar_top.toml
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step flat_timing    make flat-timing
+step scan_slice     make check-scan-slice
+step scan_top       make check-scan-top
+step xcheck         make check-xcheck
+step latency        make check-latency
+step floorplan      make check-floorplan-slice check-floorplan-top
+step vt_share       make check-vt-slice check-vt-top
+step feed_points    make feed-points
+step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad
+step record_c7      bash scripts/test_record_case.sh c7
+
+echo
+echo "${passed} passed, ${failed} failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
