@@ -27,6 +27,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include scripts/sim_checks.mk
 
 .PHONY: ci model test-c6 test-c7
 

@@ -140,8 +140,9 @@ for another slice in every cycle it stays high.
 Exception records leave through a valid/ready interface. A record is
 transferred at a rising edge of ``clk`` at which ``exc_valid`` and
 ``exc_ready`` are both high. ``exc_valid`` and ``exc_data`` do not change
-while ``exc_valid`` is high and ``exc_ready`` is low. Records leave in the
-order in which they were made. The layouts are given below.
+while ``exc_valid`` is high and ``exc_ready`` is low. ``exc_data`` is zero
+after reset and holds the last record while ``exc_valid`` is low. Records
+leave in the order in which they were made. The layouts are given below.
 
 ==== ============== ===========================================================
 Code Name           Fields
@@ -237,9 +238,9 @@ receiver samples its ``pos_valid`` is 10 cycles. The limit is 12.
 =====================
 
 The core leaves reset at edge R, the third rising edge of ``clk`` after
-``rst_n`` rises (``rst_n`` meeting setup at the first). From the edge at which
-``rst_n`` falls until edge R, ``pos_valid``, ``leg_ready`` and ``exc_valid``
-are low and events are ignored. An event whose ``ev_valid`` is high at edge R
+``rst_n`` rises (``rst_n`` meeting setup at the first). From the first rising edge of
+``clk`` after ``rst_n`` falls until edge R, ``pos_valid``, ``leg_ready`` and
+``exc_valid`` are low, ``exc_data`` is cleared and events are ignored. An event whose ``ev_valid`` is high at edge R
 is taken. ``leg_ready`` is high after edge R, so the first registration can be
 taken at edge R + 1. Position updates already in the pipeline when ``rst_n``
 falls are lost.

@@ -103,15 +103,21 @@ module qar_exc_queue (
 
   logic exc_clk;
 
+  // The gate also opens in reset, so that exc_data is zero rather than
+  // unknown until the first record
   qar_clock_gate u_exc_gate (
     .clk         (clk),
-    .enable      (store_read || bypass),
+    .enable      (store_read || bypass || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (exc_clk)
   );
 
   always_ff @(posedge exc_clk) begin
-    exc_data <= store_nonempty ? store_data[read_index] : in_data;
+    if (!rst_n) begin
+      exc_data <= '0;
+    end else begin
+      exc_data <= store_nonempty ? store_data[read_index] : in_data;
+    end
   end
 
 endmodule

@@ -39,6 +39,10 @@ step slice_early    signoff run signoff/qar_slice.toml --early build/qar_slice/p
 step top_synth      make top-synth THREADS="${THREADS:-8}"
 step top_early      signoff run signoff/qar_top.toml --early build/qar_top/synth.v --out build/ci/top_early
 
+# Four-state reset and pin-to-pin latency simulations
+step xcheck         make check-xcheck check-xcheck-bad
+step latency        make check-latency check-latency-bad
+
 # Directed test of the record model's case C6
 step record_c6      bash scripts/test_record_case.sh c6
 

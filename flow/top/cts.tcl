@@ -43,7 +43,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set clock [[$block findBTerm clk] getNet]
 set position_flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^pos_(valid|data\[[0-9]+\])\$} [$inst getName]]} {
+  if {![regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
     continue
   }
   set pin [$inst findITerm CLK]
