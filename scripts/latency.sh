@@ -44,7 +44,8 @@ sources=()
 for file in "${rtl[@]}"; do
   sources+=("$root/$file")
 done
-sources+=("$root/sim/fakeregfile_128x64.v" "$cells" "$root/tb/latency/$top.sv")
+sources+=("$root/sim/fakeregfile_128x64.v" "$cells" "$root/tests/cases/qar_case_driver.sv"
+          "$root/tb/latency/$top.sv")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing source $file"
 done

@@ -49,8 +49,9 @@ models=(
 )
 top_netlist=$root/build/qar_top/synth.v
 slice_netlist=$root/build/qar_slice/synth.v
+benches=("$root/tests/cases/qar_case_driver.sv" "$root/tb/xcheck/$top.sv")
 
-for file in "${models[@]}" "$top_netlist" "$slice_netlist" "$root/tb/xcheck/$top.sv"; do
+for file in "${models[@]}" "$top_netlist" "$slice_netlist" "${benches[@]}"; do
   [ -f "$file" ] || fail "missing source $file"
 done
 mkdir -p "$out"
@@ -119,7 +120,7 @@ done
 # ----------------------------------------------------------------------------
 
 timeout "$seconds" iverilog -g2012 -s "$top" -o "$out/$top.vvp" \
-  "$root/tb/xcheck/$top.sv" "$out/top.v" "$out/slice.v" "${models[@]}" \
+  "${benches[@]}" "$out/top.v" "$out/slice.v" "${models[@]}" \
   > "$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then

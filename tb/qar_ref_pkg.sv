@@ -286,6 +286,7 @@ package qar_ref_pkg;
     leg_t        leg_queue [$];
     logic [63:0] exc_queue [$];
     int          exc_idle_edges;
+    logic [63:0] exc_last_record;
 
     // Counters as bounds: a CONTROL clear in flight leaves every counter
     // between its value cleared at the latest possible edge (low) and its
@@ -353,6 +354,7 @@ package qar_ref_pkg;
       leg_queue.delete();
       exc_queue.delete();
       exc_idle_edges   = 0;
+      exc_last_record  = '0;
       foreach (counter_low[i]) begin
         counter_low[i]   = 32'd0;
         counter_high[i]  = 32'd0;
@@ -998,6 +1000,7 @@ package qar_ref_pkg;
           return $sformatf("pos_valid=%0d pos_data=%h while the core is in reset", port.pos_valid, port.pos_data);
         if (port.leg_ready) return "leg_ready high while the core is in reset";
         if (port.exc_valid) return "exc_valid high while the core is in reset";
+        if (port.exc_data != '0) return $sformatf("exc_data=%h while the core is in reset", port.exc_data);
       end else if (port.reset_before2 && !port.leg_ready) begin
         return "leg_ready low after edge R";
       end
@@ -1026,11 +1029,18 @@ package qar_ref_pkg;
         if (port.exc_data != exc_queue[0])
           return $sformatf("exception record differs: expected %h got %h", exc_queue[0], port.exc_data);
         if (port.exc_ready) void'(exc_queue.pop_front());
-        exc_idle_edges = 0;
-      end else if (exc_queue.size() != 0 && port.exc_ready && !port.reset_before) begin
-        exc_idle_edges++;
-        if (exc_idle_edges > 24)
-          return $sformatf("exception record %h not offered within 24 cycles", exc_queue[0]);
+        exc_idle_edges  = 0;
+        exc_last_record = port.exc_data;
+      end else begin
+        // Zero after a core reset, then the last record offered
+        if (port.exc_data != exc_last_record)
+          return $sformatf("exc_data=%h while exc_valid is low, expected the last record offered, %h",
+                           port.exc_data, exc_last_record);
+        if (exc_queue.size() != 0 && port.exc_ready && !port.reset_before) begin
+          exc_idle_edges++;
+          if (exc_idle_edges > 24)
+            return $sformatf("exception record %h not offered within 24 cycles", exc_queue[0]);
+        end
       end
 
       // Registration port
@@ -1109,6 +1119,7 @@ package qar_ref_pkg;
         return 1'b0;
       foreach (leg_queue[i]) if (leg_queue[i] != other.leg_queue[i]) return 1'b0;
       foreach (exc_queue[i]) if (exc_queue[i] != other.exc_queue[i]) return 1'b0;
+      if (exc_last_record != other.exc_last_record) return 1'b0;
       foreach (update_ring_valid[i]) begin
         if (update_ring_valid[i] != other.update_ring_valid[i]) return 1'b0;
         if (update_ring_valid[i] && update_ring[i] != other.update_ring[i]) return 1'b0;

@@ -122,6 +122,8 @@ module qar_tb;
   bit            last_exc_valid;
   bit            last_exc_ready;
   logic [63:0]   last_exc_data;
+  int            core_resets;
+  int            record_resets;
 
   update_t       seen_updates [$];
   logic [63:0]   seen_records [$];
@@ -248,6 +250,11 @@ module qar_tb;
     port.leg_taken     = leg_valid && leg_ready;
     port.leg_data      = leg_t'(leg_data);
     port.exc_ready     = exc_ready;
+
+    if (port.reset && !reset_history[0]) begin
+      core_resets++;
+      if (exc_data != '0) record_resets++;
+    end
 
     if (entry.measure) begin
       window_edges++;
@@ -486,6 +493,13 @@ module qar_tb;
 
   task automatic drain_script();
     while (script.size() != 0 || offers.size() != 0) @(negedge clk);
+  endtask
+
+  // One-number gap, so that a record stays on exc_data until the next reset
+  task automatic gap_record(qar_flow flow);
+    next_seq = next_seq + 32'd2;
+    flow_traffic(flow, 4, -1, 1'b0, 0, 100);
+    drain_script();
   endtask
 
   // Every update and record in flight has left
@@ -1755,6 +1769,7 @@ module qar_tb;
     if (seen_updates[mark].seq != 32'h0000_0010) fail("first update after reset is not the event at edge R");
 
     // Register requests raised while the core is in reset
+    gap_record(flow);
     flow_traffic(flow, 30, -1, 1'b0, 70, 100);
     hold_reset(40);
     flow_traffic(flow, 60, -1, 1'b0, 70, 100);
@@ -1768,6 +1783,7 @@ module qar_tb;
     settle();
 
     // One-cycle pulse
+    gap_record(flow);
     flow_traffic(flow, 40, -1, 1'b0, 70, 100);
     hold_reset(1);
     flow_traffic(flow, 60, -1, 1'b0, 70, 100);
@@ -1791,6 +1807,7 @@ module qar_tb;
 
     // Core reset at several points of a read and of a write
     foreach (delays[i]) begin
+      gap_record(flow);
       csr_post(1'b0, 16'h0010, 32'd0);
       wait_host(HOST_WAIT_ACK);
       flow_traffic(flow, delays[i], -1, 1'b0, 60, 100);
@@ -1799,6 +1816,7 @@ module qar_tb;
       csr_wait();
       drain_script();
 
+      gap_record(flow);
       csr_post(1'b1, 16'h0008, next_seq + 32'd40);
       wait_host(HOST_WAIT_ACK);
       flow_traffic(flow, delays[i], -1, 1'b0, 60, 100);
@@ -1809,6 +1827,7 @@ module qar_tb;
     end
 
     // Acknowledge held high through a core reset
+    gap_record(flow);
     csr_post(1'b0, 16'h0014, 32'd0, 6);
     wait_host(HOST_HOLD);
     flow_traffic(flow, 5, -1, 1'b0, 60, 100);
@@ -2040,6 +2059,8 @@ module qar_tb;
     last_exc_valid    = 1'b0;
     last_exc_ready    = 1'b0;
     last_exc_data     = '0;
+    core_resets       = 0;
+    record_resets     = 0;
     window_edges      = 0;
     window_events     = 0;
     window_legs       = 0;
@@ -2113,6 +2134,7 @@ module qar_tb;
              seen_updates.size(), seen_records.size(), reads_checked, edge_count);
     $display("leg_ready low against an offer %0d cycles, exc_ready low against a record %0d cycles, at most %0d hypotheses",
              leg_stall_edges, exc_stall_edges, board.most_hypotheses);
+    $display("%0d core resets after the first, %0d of them with a record on exc_data", core_resets, record_resets);
     $display("BENCH PASS");
     $finish;
   end

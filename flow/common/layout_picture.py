@@ -4,12 +4,13 @@
 # ============================================================================
 
 # klayout -b -r layout_picture.py -rd def=FILE -rd lefs="FILE ..."
-#   -rd picture=FILE.png [-rd width=PIXELS] [-rd supplies=1]
+#   -rd picture=FILE.png [-rd width=PIXELS] [-rd supplies=1] [-rd routed=1]
 
 import pya
 
 width = int(globals().get("width", "900"))
 supplies = globals().get("supplies", "0") == "1"
+routed = globals().get("routed", "0") == "1"
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.read_lef_with_def = False
@@ -31,6 +32,10 @@ shown = {"OUTLINE": 0x2e7d32, "M4.OBS": 0x90caf9, "M4.PIN": 0xc62828, "M5.PIN": 
          "M6.OBS": 0xcfd8dc}
 if supplies:
     shown.update({"M5": 0xffb300, "M6": 0x8e24aa})
+if routed:
+    del shown["OUTLINE"]
+    shown.update({"M2": 0x1e88e5, "M3": 0x43a047, "M4": 0xfdd835, "M5": 0xfb8c00,
+                  "M6": 0x8e24aa, "M7": 0x6d4c41})
 for props in view.each_layer():
     color = shown.get(props.source_name.split()[0])
     props.visible = color is not None

@@ -50,10 +50,28 @@ if {[llength $core_flops] + [llength $cfg_flops] != $scan_total} {
   error "place: [llength $core_flops] clk and [llength $cfg_flops] cfg_clk scan flops of $scan_total"
 }
 
+# The position flops hang on a short clock branch from the pin, about
+# 500 ps ahead of the other clk flops, so they end chain 8, where every
+# shift path into them is late enough for hold.
+set position_flops {}
+set other_flops {}
+foreach inst $core_flops {
+  if {[regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
+    lappend position_flops $inst
+  } else {
+    lappend other_flops $inst
+  }
+}
+if {[llength $position_flops] != 161} {
+  error "place: found [llength $position_flops] position flops, expected 161"
+}
+lassign [scan_split $other_flops 3] chain_8 chain_9 chain_10
+set chain_8 [concat [scan_keep_sync_off_end $chain_8] [lindex [scan_split $position_flops 1] 0]]
+
 # Chains 8 to 10 hold the clk flops and chain 11 the cfg_clk flops alone
 set listing {}
 set index 8
-foreach chain [concat [scan_split $core_flops 3] [scan_split $cfg_flops 1]] {
+foreach chain [list $chain_8 $chain_9 $chain_10 [lindex [scan_split $cfg_flops 1] 0]] {
   set chain  [scan_keep_sync_off_end $chain]
   set input  [[$block findBTerm "scan_in\[$index\]"] getNet]
   set output [scan_free_output $block "scan_out\[$index\]"]

@@ -26,7 +26,9 @@ TOP_SS_LIBS := $(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7
                $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                $(TOP_SLICE_LIB)
 
-TOP_FF_LIBS := $(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
+# The kit also holds a later RVT SIMPLE view at FF (250407), which would load
+# the same cells twice
+TOP_FF_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
                $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                $(TOP_SLICE_FF_LIB)
 

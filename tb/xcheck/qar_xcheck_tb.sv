@@ -12,77 +12,17 @@ module qar_xcheck_tb;
   // Settings
   // ==========================================================================
 
-  localparam int CLK_LOW_PS    = 556;
-  localparam int CLK_HIGH_PS   = 555;
-  localparam int CFG_HALF_PS   = 5000;
-  localparam int CFG_PHASE_PS  = 2300;
-  localparam int IDLE_CYCLES   = 300;
-  localparam int DRAIN_CYCLES  = 80;
-  localparam int SLICE_COUNT   = 8;
-  localparam longint WATCHDOG_PS = 5_000_000;
-
-  localparam logic [1:0] KIND_ACK    = 2'd0;
-  localparam logic [1:0] KIND_REJECT = 2'd1;
-  localparam logic [1:0] KIND_FILL   = 2'd2;
-  localparam logic [1:0] KIND_CANCEL = 2'd3;
+  localparam int     CFG_PHASE_PS = 2300;
+  localparam int     IDLE_CYCLES  = 300;
+  localparam int     DRAIN_CYCLES = 80;
+  localparam int     SLICE_COUNT  = 8;
+  localparam longint WATCHDOG_PS  = 5_000_000;
 
   localparam logic [15:0] ADDR_ID     = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
   localparam logic [15:0] ADDR_EVENTS = 16'h0010;
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
-  logic         clk;
-  logic         rst_n;
-  logic         cfg_clk;
-  logic         cfg_rst_n;
-  logic         ev_valid;
-  logic [111:0] ev_data;
-  logic         pos_valid;
-  logic [159:0] pos_data;
-  logic         leg_valid;
-  logic [111:0] leg_data;
-  logic         leg_ready;
-  logic         exc_valid;
-  logic [63:0]  exc_data;
-  logic         exc_ready;
-  logic         csr_req;
-  logic         csr_we;
-  logic [15:0]  csr_addr;
-  logic [31:0]  csr_wdata;
-  logic         csr_ack;
-  logic [31:0]  csr_rdata;
-  logic         scan_en;
-  logic [11:0]  scan_in;
-  logic [11:0]  scan_out;
-
-  qar_top dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .cfg_clk   (cfg_clk),
-    .cfg_rst_n (cfg_rst_n),
-    .ev_valid  (ev_valid),
-    .ev_data   (ev_data),
-    .pos_valid (pos_valid),
-    .pos_data  (pos_data),
-    .leg_valid (leg_valid),
-    .leg_data  (leg_data),
-    .leg_ready (leg_ready),
-    .exc_valid (exc_valid),
-    .exc_data  (exc_data),
-    .exc_ready (exc_ready),
-    .csr_req   (csr_req),
-    .csr_we    (csr_we),
-    .csr_addr  (csr_addr),
-    .csr_wdata (csr_wdata),
-    .csr_ack   (csr_ack),
-    .csr_rdata (csr_rdata),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  qar_case_driver #(.CFG_PHASE_PS(CFG_PHASE_PS)) driver ();
 
   // ==========================================================================
   // Bench state
@@ -151,7 +91,7 @@ module qar_xcheck_tb;
   endfunction
 
   // ==========================================================================
-  // Field packing
+  // Words at the ports
   // ==========================================================================
 
   function automatic logic [111:0] make_event(
@@ -163,67 +103,37 @@ module qar_xcheck_tb;
     logic [15:0] qty,
     logic [15:0] price
   );
-    logic [111:0] data;
-    data = '0;
-    data[1:0]    = kind;
-    data[12:2]   = series;
-    data[20:13]  = version;
-    data[52:21]  = seq;
-    data[53]     = side;
-    data[69:54]  = qty;
-    data[85:70]  = price;
-    data[111:86] = {15'd0, series};
-    return data;
+    return driver.event_fields(kind, series, version, seq, side, qty, price, {15'd0, series});
   endfunction
 
-  function automatic logic [111:0] make_leg(
-    logic [10:0] series,
-    logic [7:0]  version
-  );
-    logic [111:0] data;
-    data = '0;
-    data[10:0]   = series;
-    data[18:11]  = version;
-    data[34:19]  = 16'd1000 + 16'(series);
-    data[50:35]  = 16'd500;
-    data[66:51]  = 16'd1010 + 16'(series);
-    data[82:67]  = 16'd400;
-    data[111:83] = {18'd0, series};
-    return data;
+  function automatic logic [111:0] make_leg(logic [10:0] series, logic [7:0] version);
+    return driver.leg_fields(series, version, 16'd1000 + 16'(series), 16'd500,
+                             16'd1010 + 16'(series), 16'd400, {18'd0, series});
   endfunction
 
   // ==========================================================================
-  // Clocks and sampling
+  // Edges and sampling
   // ==========================================================================
 
   // Outputs are sampled one step before each rising edge, which is what a
-  // receiver sees at that edge.
-  initial begin : clock_core
-    clk = 1'b0;
-    clk_edges = 0;
-    forever begin
-      #(CLK_LOW_PS - 1);
-      check_core();
-      #1;
-      clk = 1'b1;
-      clk_edges++;
-      #(CLK_HIGH_PS);
-      clk = 1'b0;
+  // receiver sees at that edge. Edge R is the third rising edge after the
+  // release, and each domain is checked as out of reset from that edge on.
+  always @(driver.clk_sample) check_core();
+  always @(driver.cfg_sample) check_cfg();
+
+  always @(posedge driver.clk) begin : core_edge_count
+    clk_edges++;
+    if (core_release_edge > 0 && clk_edges == core_release_edge + 2) begin
+      core_ready_edge = clk_edges + 1;
+      core_out_of_reset = 1'b1;
     end
   end
 
-  initial begin : clock_cfg
-    cfg_clk = 1'b0;
-    cfg_edges = 0;
-    #(CFG_PHASE_PS - 1);
-    forever begin
-      check_cfg();
-      #1;
-      cfg_clk = 1'b1;
-      cfg_edges++;
-      #(CFG_HALF_PS);
-      cfg_clk = 1'b0;
-      #(CFG_HALF_PS - 1);
+  always @(posedge driver.cfg_clk) begin : cfg_edge_count
+    cfg_edges++;
+    if (cfg_release_edge > 0 && cfg_edges == cfg_release_edge + 2) begin
+      cfg_ready_edge = cfg_edges + 1;
+      cfg_out_of_reset = 1'b1;
     end
   end
 
@@ -235,16 +145,16 @@ module qar_xcheck_tb;
   // own domain is out of reset
   function automatic void check_controls(string clock);
     if (core_out_of_reset) begin
-      if ($isunknown(pos_valid)) error(POS_VALID, $sformatf("pos_valid is %b at a %s edge", pos_valid, clock));
-      if ($isunknown(leg_ready)) error(LEG_READY, $sformatf("leg_ready is %b at a %s edge", leg_ready, clock));
-      if ($isunknown(exc_valid)) error(EXC_VALID, $sformatf("exc_valid is %b at a %s edge", exc_valid, clock));
+      if ($isunknown(driver.pos_valid)) error(POS_VALID, $sformatf("pos_valid is %b at a %s edge", driver.pos_valid, clock));
+      if ($isunknown(driver.leg_ready)) error(LEG_READY, $sformatf("leg_ready is %b at a %s edge", driver.leg_ready, clock));
+      if ($isunknown(driver.exc_valid)) error(EXC_VALID, $sformatf("exc_valid is %b at a %s edge", driver.exc_valid, clock));
     end
     if (cfg_out_of_reset) begin
-      if ($isunknown(csr_ack)) error(CSR_ACK, $sformatf("csr_ack is %b at a %s edge", csr_ack, clock));
-      if ($isunknown(csr_rdata)) error(CSR_RDATA, $sformatf("csr_rdata is %h at a %s edge", csr_rdata, clock));
+      if ($isunknown(driver.csr_ack)) error(CSR_ACK, $sformatf("csr_ack is %b at a %s edge", driver.csr_ack, clock));
+      if ($isunknown(driver.csr_rdata)) error(CSR_RDATA, $sformatf("csr_rdata is %h at a %s edge", driver.csr_rdata, clock));
     end
-    if (core_out_of_reset && cfg_out_of_reset && $isunknown(scan_out)) begin
-      error(SCAN_OUT, $sformatf("scan_out is %b at a %s edge", scan_out, clock));
+    if (core_out_of_reset && cfg_out_of_reset && $isunknown(driver.scan_out)) begin
+      error(SCAN_OUT, $sformatf("scan_out is %b at a %s edge", driver.scan_out, clock));
     end
   endfunction
 
@@ -260,35 +170,35 @@ module qar_xcheck_tb;
     if (!core_out_of_reset) begin
       if (edge_number >= 2) begin
         core_checked++;
-        if (pos_valid !== 1'b0) error(POS_VALID, $sformatf("pos_valid is %b in reset", pos_valid));
-        if (leg_ready !== 1'b0) error(LEG_READY, $sformatf("leg_ready is %b in reset", leg_ready));
-        if (exc_valid !== 1'b0) error(EXC_VALID, $sformatf("exc_valid is %b in reset", exc_valid));
+        if (driver.pos_valid !== 1'b0) error(POS_VALID, $sformatf("pos_valid is %b in reset", driver.pos_valid));
+        if (driver.leg_ready !== 1'b0) error(LEG_READY, $sformatf("leg_ready is %b in reset", driver.leg_ready));
+        if (driver.exc_valid !== 1'b0) error(EXC_VALID, $sformatf("exc_valid is %b in reset", driver.exc_valid));
       end
       return;
     end
 
     core_checked++;
 
-    if ($isunknown(pos_data)) begin
-      error(POS_DATA, $sformatf("pos_data has unknown bits with pos_valid %b: %h", pos_valid, pos_data));
-    end else if (pos_valid === 1'b0 && pos_data !== '0) begin
-      error(POS_DATA, $sformatf("pos_data is %h while pos_valid is low", pos_data));
+    if ($isunknown(driver.pos_data)) begin
+      error(POS_DATA, $sformatf("pos_data has unknown bits with pos_valid %b: %h", driver.pos_valid, driver.pos_data));
+    end else if (driver.pos_valid === 1'b0 && driver.pos_data !== '0) begin
+      error(POS_DATA, $sformatf("pos_data is %h while pos_valid is low", driver.pos_data));
     end
 
-    if ($isunknown(exc_data)) begin
-      error(EXC_DATA, $sformatf("exc_data has unknown bits with exc_valid %b: %h", exc_valid, exc_data));
-    end else if (exc_valid === 1'b0 && exc_data !== '0) begin
+    if ($isunknown(driver.exc_data)) begin
+      error(EXC_DATA, $sformatf("exc_data has unknown bits with exc_valid %b: %h", driver.exc_valid, driver.exc_data));
+    end else if (driver.exc_valid === 1'b0 && driver.exc_data !== '0) begin
       exc_data_nonzero++;
     end
 
     // Interface, section 8: the first registration can be taken at R + 1
-    if (edge_number == core_ready_edge + 1 && leg_ready !== 1'b1) begin
-      error(LEG_READY, $sformatf("leg_ready is %b at edge R + 1", leg_ready));
+    if (edge_number == core_ready_edge + 1 && driver.leg_ready !== 1'b1) begin
+      error(LEG_READY, $sformatf("leg_ready is %b at edge R + 1", driver.leg_ready));
     end
 
-    if (pos_valid === 1'b1) updates++;
-    if (exc_valid === 1'b1 && exc_ready === 1'b1) records++;
-    leg_taken = leg_valid === 1'b1 && leg_ready === 1'b1;
+    if (driver.pos_valid === 1'b1) updates++;
+    if (driver.exc_valid === 1'b1 && driver.exc_ready === 1'b1) records++;
+    leg_taken = driver.leg_valid === 1'b1 && driver.leg_ready === 1'b1;
   endtask
 
   task automatic check_cfg();
@@ -299,8 +209,8 @@ module qar_xcheck_tb;
     if (!cfg_out_of_reset) begin
       if (edge_number >= 2) begin
         cfg_checked++;
-        if (csr_ack !== 1'b0) error(CSR_ACK, $sformatf("csr_ack is %b in reset", csr_ack));
-        if (csr_rdata !== '0) error(CSR_RDATA, $sformatf("csr_rdata is %h in reset", csr_rdata));
+        if (driver.csr_ack !== 1'b0) error(CSR_ACK, $sformatf("csr_ack is %b in reset", driver.csr_ack));
+        if (driver.csr_rdata !== '0) error(CSR_RDATA, $sformatf("csr_rdata is %h in reset", driver.csr_rdata));
       end
       return;
     end
@@ -309,55 +219,35 @@ module qar_xcheck_tb;
   endtask
 
   // ==========================================================================
-  // Reset edges
-  // ==========================================================================
-
-  // Edge R is the third rising edge after the release, and each domain is
-  // checked as out of reset from that edge on.
-  always @(posedge clk) begin : core_reset_track
-    if (core_release_edge > 0 && clk_edges == core_release_edge + 2) begin
-      core_ready_edge = clk_edges + 1;
-      core_out_of_reset = 1'b1;
-    end
-  end
-
-  always @(posedge cfg_clk) begin : cfg_reset_track
-    if (cfg_release_edge > 0 && cfg_edges == cfg_release_edge + 2) begin
-      cfg_ready_edge = cfg_edges + 1;
-      cfg_out_of_reset = 1'b1;
-    end
-  end
-
-  // ==========================================================================
   // Core side driver
   // ==========================================================================
 
-  always @(negedge clk) begin : core_driver
+  always @(negedge driver.clk) begin : core_driver
     if (leg_taken) begin
       void'(leg_queue.pop_front());
     end
 
     if (core_out_of_reset && event_queue.size() > 0) begin
-      ev_valid = 1'b1;
-      ev_data = event_queue.pop_front();
+      driver.ev_valid = 1'b1;
+      driver.ev_data = event_queue.pop_front();
       events_sent++;
     end else begin
-      ev_valid = 1'b0;
-      ev_data = '0;
+      driver.ev_valid = 1'b0;
+      driver.ev_data = '0;
     end
 
     if (core_out_of_reset && leg_queue.size() > 0) begin
-      leg_valid = 1'b1;
-      leg_data = leg_queue[0];
+      driver.leg_valid = 1'b1;
+      driver.leg_data = leg_queue[0];
     end else begin
-      leg_valid = 1'b0;
-      leg_data = '0;
+      driver.leg_valid = 1'b0;
+      driver.leg_data = '0;
     end
 
     if (exc_stall.size() > 0) begin
-      exc_ready = !exc_stall.pop_front();
+      driver.exc_ready = !exc_stall.pop_front();
     end else begin
-      exc_ready = 1'b1;
+      driver.exc_ready = 1'b1;
     end
   end
 
@@ -366,16 +256,16 @@ module qar_xcheck_tb;
   // ==========================================================================
 
   // Four-phase handshake on the falling edge of cfg_clk, one read at a time
-  always @(negedge cfg_clk) begin : cfg_host
+  always @(negedge driver.cfg_clk) begin : cfg_host
     if (!cfg_out_of_reset) begin
-      csr_req = 1'b0;
-    end else if (csr_req === 1'b0 && csr_ack === 1'b0 && read_queue.size() > 0) begin
-      csr_we = 1'b0;
-      csr_addr = read_queue.pop_front();
-      csr_wdata = '0;
-      csr_req = 1'b1;
-    end else if (csr_req === 1'b1 && csr_ack === 1'b1) begin
-      csr_req = 1'b0;
+      driver.csr_req = 1'b0;
+    end else if (driver.csr_req === 1'b0 && driver.csr_ack === 1'b0 && read_queue.size() > 0) begin
+      driver.csr_we = 1'b0;
+      driver.csr_addr = read_queue.pop_front();
+      driver.csr_wdata = '0;
+      driver.csr_req = 1'b1;
+    end else if (driver.csr_req === 1'b1 && driver.csr_ack === 1'b1) begin
+      driver.csr_req = 1'b0;
       csr_reads++;
     end
   end
@@ -399,11 +289,11 @@ module qar_xcheck_tb;
     // Ack, fill and cancel on every slice
     for (int s = 0; s < SLICE_COUNT; s++) begin
       series = {3'(s), 8'h20 + 8'(s)};
-      event_queue.push_back(make_event(KIND_ACK, series, 8'd1, seq, 1'b0, 16'd0, 16'd0));
+      event_queue.push_back(make_event(driver.KIND_ACK, series, 8'd1, seq, 1'b0, 16'd0, 16'd0));
       seq++;
-      event_queue.push_back(make_event(KIND_FILL, series, 8'd1, seq, 1'b0, 16'd30, 16'd1000));
+      event_queue.push_back(make_event(driver.KIND_FILL, series, 8'd1, seq, 1'b0, 16'd30, 16'd1000));
       seq++;
-      event_queue.push_back(make_event(KIND_CANCEL, series, 8'd1, seq, 1'b1, 16'd20, 16'd0));
+      event_queue.push_back(make_event(driver.KIND_CANCEL, series, 8'd1, seq, 1'b1, 16'd20, 16'd0));
       seq++;
     end
 
@@ -411,16 +301,16 @@ module qar_xcheck_tb;
     late_seq = seq + 32'd1;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       series = {3'(s), 8'h40 + 8'(s)};
-      event_queue.push_back(make_event(KIND_FILL, series, 8'd7, seq, 1'b1, 16'd5, 16'd990));
+      event_queue.push_back(make_event(driver.KIND_FILL, series, 8'd7, seq, 1'b1, 16'd5, 16'd990));
       seq += 32'd2;
-      event_queue.push_back(make_event(KIND_REJECT, series, 8'd9, seq, 1'b0, 16'd0, 16'd0));
+      event_queue.push_back(make_event(driver.KIND_REJECT, series, 8'd9, seq, 1'b0, 16'd0, 16'd0));
       seq += 32'd2;
     end
 
     // A late number, a repeat and a wide gap
-    event_queue.push_back(make_event(KIND_FILL, 11'h020, 8'd2, late_seq, 1'b0, 16'd1, 16'd1002));
-    event_queue.push_back(make_event(KIND_CANCEL, 11'h020, 8'd1, 32'd100, 1'b0, 16'd1, 16'd0));
-    event_queue.push_back(make_event(KIND_ACK, 11'h020, 8'd2, seq + 32'd50, 1'b0, 16'd0, 16'd0));
+    event_queue.push_back(make_event(driver.KIND_FILL, 11'h020, 8'd2, late_seq, 1'b0, 16'd1, 16'd1002));
+    event_queue.push_back(make_event(driver.KIND_CANCEL, 11'h020, 8'd1, 32'd100, 1'b0, 16'd1, 16'd0));
+    event_queue.push_back(make_event(driver.KIND_ACK, 11'h020, 8'd2, seq + 32'd50, 1'b0, 16'd0, 16'd0));
 
     for (int k = 0; k < 60; k++) begin
       exc_stall.push_back(k % 7 < 3);
@@ -448,45 +338,33 @@ module qar_xcheck_tb;
     if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 40;
     if (!$value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles)) cfg_reset_cycles = 4;
 
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    ev_valid = 1'b0;
-    ev_data = '0;
-    leg_valid = 1'b0;
-    leg_data = '0;
-    exc_ready = 1'b1;
-    csr_req = 1'b0;
-    csr_we = 1'b0;
-    csr_addr = '0;
-    csr_wdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    driver.hold_inputs();
 
     // Resets rise at falling edges, so each meets setup at the next edge
     fork
       begin
-        repeat (core_reset_cycles) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
+        repeat (core_reset_cycles) @(posedge driver.clk);
+        @(negedge driver.clk);
+        driver.rst_n = 1'b1;
         core_release_edge = clk_edges;
       end
       begin
-        repeat (cfg_reset_cycles) @(posedge cfg_clk);
-        @(negedge cfg_clk);
-        cfg_rst_n = 1'b1;
+        repeat (cfg_reset_cycles) @(posedge driver.cfg_clk);
+        @(negedge driver.cfg_clk);
+        driver.cfg_rst_n = 1'b1;
         cfg_release_edge = cfg_edges;
       end
     join
 
-    while (!(core_out_of_reset && cfg_out_of_reset)) @(posedge clk);
-    repeat (IDLE_CYCLES) @(posedge clk);
+    while (!(core_out_of_reset && cfg_out_of_reset)) @(posedge driver.clk);
+    repeat (IDLE_CYCLES) @(posedge driver.clk);
 
     load_burst();
     burst_events = event_queue.size();
-    while (event_queue.size() > 0 || leg_queue.size() > 0 || read_queue.size() > 0) @(posedge clk);
-    repeat (DRAIN_CYCLES) @(posedge clk);
-    while (csr_req !== 1'b0 || csr_ack !== 1'b0) @(posedge clk);
-    @(posedge cfg_clk);
+    while (event_queue.size() > 0 || leg_queue.size() > 0 || read_queue.size() > 0) @(posedge driver.clk);
+    repeat (DRAIN_CYCLES) @(posedge driver.clk);
+    while (driver.csr_req !== 1'b0 || driver.csr_ack !== 1'b0) @(posedge driver.clk);
+    @(posedge driver.cfg_clk);
 
     // A run that moved no traffic would prove nothing
     if (updates != burst_events) begin

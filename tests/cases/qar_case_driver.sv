@@ -1,9 +1,12 @@
 // ============================================================================
 // qar_case_driver.sv
-// Port driver and monitor for directed record cases
+// Port driver and monitor of qar_top for directed benches
 // ============================================================================
 
-module qar_case_driver;
+module qar_case_driver #(
+  // Time of the first rising edge of cfg_clk
+  parameter longint CFG_PHASE_PS = 5000
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -24,6 +27,7 @@ module qar_case_driver;
   localparam logic [1:0] KIND_ACK    = 2'd0;
   localparam logic [1:0] KIND_REJECT = 2'd1;
   localparam logic [1:0] KIND_FILL   = 2'd2;
+  localparam logic [1:0] KIND_CANCEL = 2'd3;
 
   localparam logic [2:0] RESULT_APPLIED = 3'd0;
   localparam logic [2:0] RESULT_CLAIMED = 3'd5;
@@ -91,10 +95,18 @@ module qar_case_driver;
   // Clocks
   // ==========================================================================
 
+  // Each sample event fires one step before a rising edge, so a bench that
+  // waits on it reads what that edge will sample. Gate-level models change
+  // their outputs in the time step of the edge, and a read there would race.
+  event clk_sample;
+  event cfg_sample;
+
   initial begin : clock_core
     clk = 1'b0;
     forever begin
-      #(CLK_LOW_PS * 1ps);
+      #((CLK_LOW_PS - 1) * 1ps);
+      -> clk_sample;
+      #(1ps);
       clk = 1'b1;
       #(CLK_HIGH_PS * 1ps);
       clk = 1'b0;
@@ -103,11 +115,14 @@ module qar_case_driver;
 
   initial begin : clock_cfg
     cfg_clk = 1'b0;
+    #((CFG_PHASE_PS - 1) * 1ps);
     forever begin
-      #(CFG_HALF_PS * 1ps);
+      -> cfg_sample;
+      #(1ps);
       cfg_clk = 1'b1;
       #(CFG_HALF_PS * 1ps);
       cfg_clk = 1'b0;
+      #((CFG_HALF_PS - 1) * 1ps);
     end
   end
 
@@ -140,42 +155,55 @@ module qar_case_driver;
   // Words at the ports
   // ==========================================================================
 
-  function automatic logic [111:0] event_word(logic [1:0] kind, logic [7:0] version,
-                                              logic [31:0] seq, logic [25:0] match_id);
+  function automatic logic [111:0] event_fields(logic [1:0] kind, logic [10:0] series,
+                                                logic [7:0] version, logic [31:0] seq,
+                                                logic side, logic [15:0] qty,
+                                                logic [15:0] price, logic [25:0] match_id);
     logic [111:0] word;
     word          = '0;
     word[1:0]     = kind;
-    word[12:2]    = SERIES;
+    word[12:2]    = series;
     word[20:13]   = version;
     word[52:21]   = seq;
+    word[53]      = side;
+    word[69:54]   = qty;
+    word[85:70]   = price;
     word[111:86]  = match_id;
     return word;
   endfunction
 
-  function automatic logic [111:0] fill_word(logic [7:0] version, logic [31:0] seq,
-                                             logic side, logic [15:0] qty,
-                                             logic [15:0] price, logic [25:0] match_id);
-    logic [111:0] word;
-    word         = event_word(KIND_FILL, version, seq, match_id);
-    word[53]     = side;
-    word[69:54]  = qty;
-    word[85:70]  = price;
-    return word;
-  endfunction
-
-  function automatic logic [111:0] leg_word(logic [7:0] version, logic [15:0] bid_price,
-                                            logic [15:0] bid_size, logic [15:0] ask_price,
-                                            logic [15:0] ask_size);
+  function automatic logic [111:0] leg_fields(logic [10:0] series, logic [7:0] version,
+                                              logic [15:0] bid_price, logic [15:0] bid_size,
+                                              logic [15:0] ask_price, logic [15:0] ask_size,
+                                              logic [28:0] tag);
     logic [111:0] word;
     word          = '0;
-    word[10:0]    = SERIES;
+    word[10:0]    = series;
     word[18:11]   = version;
     word[34:19]   = bid_price;
     word[50:35]   = bid_size;
     word[66:51]   = ask_price;
     word[82:67]   = ask_size;
-    word[111:83]  = 29'(version);
+    word[111:83]  = tag;
     return word;
+  endfunction
+
+  // Words of the case series
+  function automatic logic [111:0] event_word(logic [1:0] kind, logic [7:0] version,
+                                              logic [31:0] seq, logic [25:0] match_id);
+    return event_fields(kind, SERIES, version, seq, 1'b0, 16'd0, 16'd0, match_id);
+  endfunction
+
+  function automatic logic [111:0] fill_word(logic [7:0] version, logic [31:0] seq,
+                                             logic side, logic [15:0] qty,
+                                             logic [15:0] price, logic [25:0] match_id);
+    return event_fields(KIND_FILL, SERIES, version, seq, side, qty, price, match_id);
+  endfunction
+
+  function automatic logic [111:0] leg_word(logic [7:0] version, logic [15:0] bid_price,
+                                            logic [15:0] bid_size, logic [15:0] ask_price,
+                                            logic [15:0] ask_size);
+    return leg_fields(SERIES, version, bid_price, bid_size, ask_price, ask_size, 29'(version));
   endfunction
 
   function automatic string update_text(logic [159:0] update);
@@ -205,7 +233,8 @@ module qar_case_driver;
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic start();
+  // Both resets asserted and every other input idle
+  task automatic hold_inputs();
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     ev_valid  = 1'b0;
@@ -219,7 +248,10 @@ module qar_case_driver;
     csr_wdata = '0;
     scan_en   = 1'b0;
     scan_in   = '0;
+  endtask
 
+  task automatic start();
+    hold_inputs();
     idle(6);
     rst_n = 1'b1;
     repeat (3) @(negedge cfg_clk);
@@ -309,9 +341,11 @@ module qar_case_driver;
   endtask
 
   task automatic expect_claimed(int position, string label);
-    if (updates[position][2:0] != RESULT_CLAIMED)
+    logic [159:0] update;
+    update = updates[position];
+    if (update[2:0] != RESULT_CLAIMED)
       fail($sformatf("%s did not reach the slice ahead of its registration: %s",
-                     label, update_text(updates[position])));
+                     label, update_text(update)));
   endtask
 
 endmodule
