@@ -28,6 +28,7 @@ FORCE:
 
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+-include scripts/scan_shift.mk
 
 .PHONY: ci model test-c6 test-c7
 

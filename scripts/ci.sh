@@ -43,6 +43,9 @@ step top_early      signoff run signoff/qar_top.toml --early build/qar_top/synth
 step xcheck         make check-xcheck check-xcheck-bad
 step latency        make check-latency check-latency-bad
 
+# Scan shift through the placed slice's chains, and its bad inputs
+step scan_slice     make build/qar_slice/place.v check-scan-slice check-scan-bad SCAN_SLICE_NETLIST=build/qar_slice/place.v
+
 # Directed test of the record model's case C6
 step record_c6      bash scripts/test_record_case.sh c6
 

@@ -8,7 +8,7 @@ source flow/common/read_asap7.tcl
 set build $::env(SLICE_BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler

@@ -108,6 +108,10 @@ check_antennas -report_file $build/reports/route_antennas.rpt
 # Extraction and reports
 # ----------------------------------------------------------------------------
 
+# The database is written before extraction, which drops the router's
+# patches from the wires
+write_db $build/route.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
 write_spef $build/route.spef
@@ -128,7 +132,6 @@ dict set summary setup_ss_ps    [format %.1f [sta::worst_slack -max -corner SS]]
 dict set summary hold_ff_ps     [format %.1f [sta::worst_slack -min -corner FF]]
 
 write_sdc -no_timestamp $build/route.sdc
-write_db $build/route.odb
 
 set report [open $build/reports/route_summary.rpt w]
 dict for {key value} $summary {

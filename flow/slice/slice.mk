@@ -30,7 +30,7 @@ define slice_openroad
 endef
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-picture \
-        slice-cts slice-route slice-final slice-views-route slice-views-place
+        slice-cts slice-route slice-eco slice-final slice-views-route slice-views-place
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,7 +99,15 @@ $(SLICE_BUILD)/hash/route: $(SLICE_BUILD)/cts.odb FORCE
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/hash/route
 	$(call slice_openroad,flow/slice/route.tcl,route)
 
-$(SLICE_BUILD)/hash/final: $(SLICE_BUILD)/route.odb FORCE
+# Electrical repair on the routed database, with the extracted parasitics
+$(SLICE_BUILD)/hash/eco: $(SLICE_BUILD)/route.odb FORCE
+	@flow/update_hash.sh $@ $< $(SLICE_SDC) $(SLICE_COMMON) flow/slice/eco.tcl \
+	  flow/common/report_timing.tcl
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/hash/eco
+	$(call slice_openroad,flow/slice/eco.tcl,eco)
+
+$(SLICE_BUILD)/hash/final: $(SLICE_BUILD)/eco.odb FORCE
 	@flow/update_hash.sh $@ $< $(SLICE_COMMON) flow/slice/final.tcl
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/hash/final
@@ -131,6 +139,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt
 
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-eco: $(SLICE_BUILD)/eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -169,13 +178,13 @@ slice-views-place: FORCE
 	$(call slice_views,place)
 	@echo "provisional views from place.odb" > $(SLICE_BUILD)/views/READY
 
-$(SLICE_BUILD)/hash/views_route: $(SLICE_BUILD)/route.odb FORCE
+$(SLICE_BUILD)/hash/views_route: $(SLICE_BUILD)/eco.odb FORCE
 	@flow/update_hash.sh $@ $< $(SLICE_SDC) $(SLICE_COMMON) flow/slice/views.tcl
 
 $(SLICE_BUILD)/views/ROUTED: $(SLICE_BUILD)/hash/views_route
-	$(call slice_views,route)
-	@echo "views from route.odb" > $(SLICE_BUILD)/views/READY
-	@echo "views from route.odb" > $@
+	$(call slice_views,eco)
+	@echo "views from eco.odb" > $(SLICE_BUILD)/views/READY
+	@echo "views from eco.odb" > $@
 
 slice-views: $(SLICE_BUILD)/views/READY
 slice-views-route: $(SLICE_BUILD)/views/ROUTED
@@ -211,9 +220,23 @@ $(SLICE_HANDOFF)/READY: $(SLICE_BUILD)/views/ROUTED $(SLICE_BUILD)/final.gds
 	  $(SLICE_BUILD)/views/qar_slice_tt.lib $(SLICE_BUILD)/views/qar_slice_ff.lib $(SLICE_HANDOFF)/
 	cp $(SLICE_BUILD)/final.gds $(SLICE_HANDOFF)/qar_slice.gds
 	cp $(SLICE_BUILD)/final.v $(SLICE_HANDOFF)/qar_slice.v
-	cp $(SLICE_BUILD)/route.spef $(SLICE_HANDOFF)/qar_slice.spef
+	cp $(SLICE_BUILD)/eco.spef $(SLICE_HANDOFF)/qar_slice.spef
 	cp $(SLICE_BUILD)/views/qar_slice_views_ss.sdc $(SLICE_HANDOFF)/qar_slice.sdc
 	cd $(SLICE_HANDOFF) && sha256sum qar_slice* > READY
 
 .PHONY: slice-handoff
 slice-handoff: $(SLICE_HANDOFF)/READY
+
+# Routed layout picture, signal wires by layer
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/layout_picture.py
+	klayout -b -r flow/common/layout_picture.py -rd def=$(SLICE_BUILD)/final.def \
+	  -rd lefs="$(SLICE_LEFS)" -rd picture=$@ -rd width=1000 -rd routed=1 \
+	  > $(SLICE_BUILD)/logs/final_picture.log 2>&1
+
+.PHONY: slice-final-picture
+slice-final-picture: $(SLICE_BUILD)/final.png
+
+# Placed netlist with its scan chains, for the scan shift check in CI
+$(SLICE_BUILD)/place.v: $(SLICE_BUILD)/place.odb
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -exit > $(SLICE_BUILD)/logs/place_verilog.log 2>&1 \
+	  || { tail -n 20 $(SLICE_BUILD)/logs/place_verilog.log; rm -f $@; exit 1; }

@@ -15,10 +15,10 @@ set_thread_count $::env(THREADS)
 set corner $::env(VIEW_CORNER)
 set name [string tolower $corner]
 
-# The stage is place (provisional views, placement parasitics) or route
-# (the routed database with its extracted parasitics)
+# The stage is place (provisional views, placement parasitics) or eco
+# (the routed and repaired database with its extracted parasitics)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
-if {$stage ni {place route}} {
+if {$stage ni {place eco}} {
   error "views: unknown stage $stage"
 }
 read_db $build/$stage.odb
@@ -44,8 +44,8 @@ if {$dropped == 0} {
 }
 read_sdc $views/qar_slice_views_$name.sdc
 
-if {$stage eq "route"} {
-  read_spef $build/route.spef
+if {$stage eq "eco"} {
+  read_spef $build/eco.spef
 } else {
   estimate_parasitics -placement
 }

@@ -58,11 +58,49 @@ if {[llength $position_flops] != 161} {
 }
 
 # ----------------------------------------------------------------------------
+# Slices off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the slices on one tree with the clock gates and
+# balances it coarsely against the registers. Gated registers then came out
+# 600 ps after the position flops. The slices leave the tree here and are
+# hung on it afterwards, each from the branch whose arrival puts its
+# internal registers at the top registers' mean.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qar_slice"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock} {
+    error "cts: [$inst getName] is not clocked from the clk port"
+  }
+  $pin disconnect
+  lappend slice_pins $pin
+}
+if {[llength $slice_pins] != 8} {
+  error "cts: found [llength $slice_pins] slices, expected 8"
+}
+
+# Internal insertion of the slice, the mean of its view's early and late
+# clock tree paths at SS
+set slice_lib [lsearch -inline -glob $::env(TOP_SS_LIBS) *qar_slice_ss.lib]
+set lib_text [read [open $slice_lib]]
+set insertion {}
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $lib_text -> value]} {
+    error "cts: no ${kind}_clock_tree_path in $slice_lib"
+  }
+  lappend insertion $value
+}
+set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+puts [format "slice insertion %.1f ps (%.1f to %.1f)" $slice_insertion {*}$insertion]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The slices are sinks with the insertion delay of their timing view, so
-# the top's registers meet the slices' internal registers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load
@@ -109,6 +147,86 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice branches
+# ----------------------------------------------------------------------------
+
+# Mean arrival at the top's own registers, position flops aside
+sta::worst_slack -max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match */CLK $name] || [regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} $name]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
+set slice_target [expr {$register_mean - $slice_insertion}]
+puts [format "top registers: %d, mean arrival %.1f ps; slice pin target %.1f ps" $count $register_mean $slice_target]
+
+# Each slice takes a BUFx12f beside its clock pin, fed from the tree net
+# within 300 um whose driver arrival, plus about 30 ps for the buffer and
+# 0.1 ps a micron of wire, comes nearest the target. Within 100 um the west
+# column found no net early enough.
+set slice_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
+  lappend candidates [list [$output getNet] $arrival {*}[$inst getLocation]]
+}
+foreach pin $slice_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance > 300} {
+      continue
+    }
+    set error [expr {abs($arrival + 30.0 + 0.1 * $distance - $slice_target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within 300 um of [[$pin getInst] getName]"
+  }
+  set slice [[$pin getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} $slice _ suffix
+  set buffer [odb::dbInst_create $block $slice_master clkbuf_slice_$suffix]
+  set branch [odb::dbNet_create $block clknet_slice_$suffix]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min($pin_x, [$core xMax] - 10 * $dbu))}] \
+    [expr {max([$core yMin], min($pin_y, [$core yMax] - 10 * $dbu))}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+
+foreach pin $slice_pins {
+  set name [[$pin getInst] getName]
+  puts [format "%-22s clk arrival %.1f ps, target %.1f ps" $name \
+    [get_property [sta::find_pin "$name/clk"] arrival_max_rise] $slice_target]
+}
 
 report_clock_skew -setup -scenes SS -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -scenes SS -digits 1 >> $reports/cts_skew.rpt

@@ -96,6 +96,10 @@ check_antennas -report_file $reports/route_antennas.rpt
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The database is written before extraction, which drops the router's
+# patches from the wires
+write_db $out/route.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/route.spef
@@ -114,7 +118,6 @@ dict set summary tns_ss_ps   [format %.1f [sta::time_sta_ui [sta::total_negative
 dict set summary hold_ff_ps  [format %.1f [sta::worst_slack -min -corner FF]]
 
 write_sdc -no_timestamp $out/route.sdc
-write_db $out/route.odb
 
 set report [open $reports/route_summary.rpt w]
 dict for {key value} $summary {
