@@ -102,6 +102,14 @@ set_input_delay  {*}$config -min 0   [get_ports {scan_in[11]}]
 set_output_delay {*}$config -max 333 [get_ports {scan_out[11]}]
 set_output_delay {*}$config -min 0   [get_ports {scan_out[11]}]
 
+# The chains pass from each slice's lockup latch to the next slice's scan
+# input, across the die from slice 3 to slice 4. Inside the slice a scan_in
+# port reaches only the SI pin of its chain's first SDFH, whose next state is
+# SI only while SE is 1 (the cell's Liberty function), and every SE pin is on
+# scan_en (floorplan check), which this mode holds at 0. Nothing launched on
+# these hops is ever captured here, and shift mode times them.
+set_false_path -through [get_pins {g_slice*/scan_out*}] -to [get_pins {g_slice*/scan_in*}]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

@@ -240,9 +240,10 @@ receiver samples its ``pos_valid`` is 10 cycles. The limit is 12.
 The core leaves reset at edge R, the third rising edge of ``clk`` after
 ``rst_n`` rises (``rst_n`` meeting setup at the first). The reset
 synchronizer's output falls with ``rst_n``, and the registers behind it are
-reset at the next rising edge. From the second rising edge of ``clk`` after
-``rst_n`` falls until edge R, ``pos_valid``, ``leg_ready`` and ``exc_valid``
-are low, ``exc_data`` is zero and events are ignored. An event whose
+reset at the next rising edge. After the second rising edge of ``clk`` that
+follows the fall of ``rst_n`` (or power-up with ``rst_n`` low), and until edge
+R, ``pos_valid``, ``leg_ready`` and ``exc_valid`` are low, ``exc_data`` is
+zero and events are ignored. An event whose
 ``ev_valid`` is high at edge R is taken. ``leg_ready`` is high after edge R, so the first registration can be
 taken at edge R + 1. Position updates already in the pipeline when ``rst_n``
 falls are lost.
@@ -251,6 +252,6 @@ The register port leaves reset at the third rising edge of ``cfg_clk`` after
 ``cfg_rst_n`` rises. A request raised while the core is in reset is held and
 performed after edge R. A core reset alone never performs a request twice and
 never changes ``csr_ack`` or ``csr_rdata``. A register port reset alone lowers
-``csr_ack`` and ``csr_rdata`` from the second rising edge of ``cfg_clk`` after
-``cfg_rst_n`` falls, abandons a request in flight (performed at most once),
+``csr_ack`` and ``csr_rdata`` after the second rising edge of ``cfg_clk`` that
+follows the fall of ``cfg_rst_n``, abandons a request in flight (performed at most once),
 and leaves the core and its counters running.

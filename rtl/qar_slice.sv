@@ -482,8 +482,16 @@ module qar_slice (
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // The slice's reset is a registered copy without a reset of its own, so
+  // from an unknown start it can be high before any reset has acted. The
+  // checks wait for the first reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(op_ev_valid && op_leg_valid));
       assert (res_valid || (res_data == '0));
     end

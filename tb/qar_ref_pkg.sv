@@ -239,8 +239,10 @@ package qar_ref_pkg;
   // --------------------------------------------------------------------------
 
   // Outputs are the values present just before the edge, inputs the values
-  // sampled at it. reset marks an edge at which the core is held in reset,
-  // and judge is clear until the reset has reached the outputs.
+  // sampled at it. reset marks an edge at which the core is held in reset.
+  // judge is clear while the outputs are undefined, which is before the
+  // second rising edge after time zero and just after the first edge of a
+  // reset.
   typedef struct {
     longint        edge_number;
     bit            judge;
@@ -994,7 +996,7 @@ package qar_ref_pkg;
     // ------------------------------------------------------------------------
 
     function string check_outputs(edge_t port, bit expected_valid, update_t expected);
-      // Outputs launched at an edge in reset are idle
+      // Idle from the second edge in reset until edge R
       if (port.reset_before) begin
         if (port.pos_valid || port.pos_data != '0)
           return $sformatf("pos_valid=%0d pos_data=%h while the core is in reset", port.pos_valid, port.pos_data);

@@ -117,6 +117,7 @@ module qar_tb;
   bit            garbage_when_idle;
 
   longint        edge_count;
+  int            clk_rises;
   bit            level_history [3];
   bit            reset_history [3];
   bit            last_exc_valid;
@@ -145,6 +146,7 @@ module qar_tb;
   logic [31:0]   host_rdata;
   int            csr_done_count;
   logic [31:0]   csr_result;
+  int            cfg_reset_edges;
   bit            cfg_reset_acted;
 
   // ==========================================================================
@@ -191,6 +193,10 @@ module qar_tb;
   // ==========================================================================
   // Core side driver and checker
   // ==========================================================================
+
+  always @(posedge clk) begin : start_count
+    if (clk_rises < 2) clk_rises++;
+  end
 
   // Inputs change and outputs are sampled at the falling edge, so each call
   // of the scoreboard sees exactly what the next rising edge samples.
@@ -244,12 +250,16 @@ module qar_tb;
     port.reset         = !(level && level_history[0] && level_history[1]);
     port.reset_before  = reset_history[0];
     port.reset_before2 = reset_history[1];
-    port.judge         = edge_count >= 4;
     port.ev_valid      = ev_valid;
     port.ev_data       = event_t'(ev_data);
     port.leg_taken     = leg_valid && leg_ready;
     port.leg_data      = leg_t'(leg_data);
     port.exc_ready     = exc_ready;
+
+    // Outputs are judged from the second rising edge after rst_n falls. At
+    // time zero rst_n is low with no falling edge, so a random start can
+    // leave the synchronizer high through the first rising edge.
+    port.judge = clk_rises >= 2 && !(reset_history[0] && !reset_history[1]);
 
     if (port.reset && !reset_history[0]) begin
       core_resets++;
@@ -289,8 +299,14 @@ module qar_tb;
   // Register port host
   // ==========================================================================
 
+  // csr_ack and csr_rdata are judged from the second rising edge of cfg_clk
+  // after cfg_rst_n falls
   always @(posedge cfg_clk) begin : cfg_reset_monitor
-    if (!cfg_rst_n) cfg_reset_acted = 1'b1;
+    if (cfg_reset_edges >= 0) cfg_reset_edges++;
+    if (cfg_reset_edges == 2) begin
+      cfg_reset_acted = 1'b1;
+      cfg_reset_edges = -1;
+    end
   end
 
   always @(negedge cfg_clk) begin : host
@@ -328,8 +344,9 @@ module qar_tb;
 
       HOST_WAIT_ACK: begin
         if (host_access.cfg_reset_after >= 0 && host_cycles > host_access.cfg_reset_after) begin
-          cfg_rst_n = 1'b0;
-          csr_req   = 1'b0;
+          cfg_rst_n       = 1'b0;
+          cfg_reset_edges = 0;
+          csr_req         = 1'b0;
           board.access_abandon(60);
           host_state  = HOST_RESET;
           host_cycles = 0;
@@ -2054,6 +2071,7 @@ module qar_tb;
     exc_ready_percent = 100;
     garbage_when_idle = 1'b0;
     edge_count        = 1;
+    clk_rises         = 0;
     foreach (level_history[i]) level_history[i] = 1'b0;
     foreach (reset_history[i]) reset_history[i] = 1'b1;
     last_exc_valid    = 1'b0;
@@ -2075,6 +2093,7 @@ module qar_tb;
     host_rdata        = 32'd0;
     csr_done_count    = 0;
     csr_result        = 32'd0;
+    cfg_reset_edges   = 0;
     cfg_reset_acted   = 1'b0;
     host_access       = '{write: 1'b0, address: 16'd0, data: 32'd0, hold: 0, cfg_reset_after: -1};
 
