@@ -132,14 +132,14 @@ M6        core       0.288   5.0     centred  VSS and VDD alternate every 2.5
 The M6 straps are symmetric about the horizontal centre line (31.32 um). VSS is
 on the line and the nets alternate every 2.5 um outwards, 11 VSS and 12 VDD
 straps in all, so each net has a pitch of 5 um. The top's vertical M7 straps
-cross every one of them, 10.8 um apart for each net. Mirrored in the top's upper row, the slice shows the same straps at
+cross every one of them, 5.4 um apart for each net. Mirrored in the top's upper row, the slice shows the same straps at
 the same heights. The power stage checks this symmetry and stops if a strap has
 no mirror.
 
 The slice's static IR drop is judged with the block fed only at the top's M7
 landings, so the drop along a strap between landings counts. The feed points
-are those of ``g_slice[2].u_slice``, the sparsest placement on both nets (132
-VDD and 121 VSS landings, at most 10.8 um apart along a strap). They are
+are those of ``g_slice[2].u_slice``, the sparsest placement on both nets (276
+VDD and 242 VSS landings, at most 5.4 um apart along a strap). They are
 generated from the top's grid by ``make feed-points`` into the sign-off
 configuration's power fragment.
 

@@ -106,14 +106,14 @@ Layer  Use                  Width (um)  Pitch, each  Offset (um)
                                         net (um)
 ====== ==================== =========== ============ ============
 M1, M2 rails in every row   0.018       0.54         0
-M7     straps, on slices    0.544       10.8         2.7
+M7     straps, on slices    0.544       5.4          2.7
 M8     straps               1.6         21.6         9.45
 M9     straps, supply pins  1.6         21.6         5.4
 ====== ==================== =========== ============ ============
 
 The M7 straps are vertical, so a slice placed MX meets the same straps as one
 placed R0, and they cross each of the slice's M6 straps (every 5 um for each
-net). Each slice receives 121 to 144 M6 to M7 via arrays on each net. The M8
+net). Each slice receives 242 to 276 M6 to M7 via arrays on each net. The M8
 offset centres a VSS strap on the die's horizontal centre line, which is the
 spine's, so the whole grid maps onto itself, net for net, under MX. The rails
 reach M7 through via stacks at every crossing.
@@ -127,9 +127,11 @@ strap. VSS rows run through the die's centre line, which gives 65 VSS and 52
 VDD bumps. The sign-off IR run is fed at exactly these points, which
 ``make feed-points`` generates from the grid.
 
-The M7 straps land on every M6 strap of a slice every 10.8 um for each net.
-The columns' origins are not multiples of 10.8 um, so a slice receives 121 to
-144 landings on each net. The slice's own IR run is fed at the landings of
+The M7 straps land on every M6 strap of a slice every 5.4 um for each net.
+The pitch was 10.8 um until the slice's IR run read 9.8 mV (1.4%) at its west
+macro, whose current the M6 straps carried between landings. The columns'
+origins are not multiples of 5.4 um, so a slice receives 242 to 276 landings
+on each net. The slice's own IR run is fed at the landings of
 ``g_slice[2].u_slice``, the sparsest placement on both nets.
 
 Two cut pitches are set explicitly, because pdngen's default arrays break the

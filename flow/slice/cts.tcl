@@ -155,6 +155,20 @@ dict for {name branch} $branches {
     set nearest $net
   }
 }
+# The macro buffers draw the largest currents of the macro row, and the
+# channel rails are 18 nm wide, so each buffer is set under the nearest core
+# M5 strap pair, where its rails meet the via stack. A BUFx16f 3.7 um from
+# the pair read 7 mV of drop on its rails alone.
+source flow/slice/grid.tcl
+proc under_strap {x} {
+  global core dbu m5_offset m5_pitch m5_width m5_spacing
+  set first [expr {[$core xMin] + round(($m5_offset + ($m5_width + $m5_spacing) / 2.0) * $dbu)}]
+  set pitch [expr {round($m5_pitch * $dbu)}]
+  return [expr {$first + round(double($x - $first) / $pitch) * $pitch}]
+}
+set core [$block getCoreArea]
+set x [expr {[under_strap $x] - [$leaf_master getWidth] / 2}]
+
 set trunk_buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_trunk]
 set trunk [odb::dbNet_create $block clknet_macro_trunk]
 $trunk setSigType CLOCK
@@ -174,6 +188,8 @@ dict for {inst pins} $macro_pins {
   }
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
+
+  set x [expr {[under_strap $x] - [$leaf_master getWidth] / 2}]
 
   set macro [lindex [split [$inst getName] .] 0]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_$macro]

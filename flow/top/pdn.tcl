@@ -30,12 +30,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # M7 straps run over the whole die and land on the slices' M6 straps, so each
-# net lands every 10.8 um. They are vertical, so a slice placed MX sees the
-# same straps as one placed R0. pdngen counts an offset from the core's edge
-# to a strap's centre. The M8 offset centres a strap on the die's horizontal
-# centre line (the spine's), so the grid maps onto itself, net for net, under
-# MX.
-set m7_pitch 10.8
+# net lands every 5.4 um. At 10.8 um the slice's own IR run read up to 9.8 mV
+# (1.4%) at its west macro, where the M6 straps carry the macro's current
+# between landings; at 5.4 um the macros read 5.9 mV or less. They are
+# vertical, so a slice placed MX sees the same straps as one placed R0.
+# pdngen counts an offset from the core's edge to a strap's centre. The M8
+# offset centres a strap on the die's horizontal centre line (the spine's),
+# so the grid maps onto itself, net for net, under MX.
+set m7_pitch 5.4
 set m8_pitch 21.6
 set m9_pitch 21.6
 set m7_width 0.544
