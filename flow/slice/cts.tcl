@@ -159,15 +159,38 @@ dict for {name branch} $branches {
 # channel rails are 18 nm wide, so each buffer is set under the nearest core
 # M5 strap pair, where its rails meet the via stack. A BUFx16f 3.7 um from
 # the pair read 7 mV of drop on its rails alone.
-source flow/slice/grid.tcl
-proc under_strap {x} {
-  global core dbu m5_offset m5_pitch m5_width m5_spacing
-  set first [expr {[$core xMin] + round(($m5_offset + ($m5_width + $m5_spacing) / 2.0) * $dbu)}]
-  set pitch [expr {round($m5_pitch * $dbu)}]
-  return [expr {$first + round(double($x - $first) / $pitch) * $pitch}]
+# Centres of the core's VDD M5 straps, which run the core's full height.
+# Those that would cross a macro's halo are not laid, so only straps that
+# exist are taken, and the macros' own straps are left out.
+set core_height [[$block getCoreArea] dy]
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+        && [$box yMax] - [$box yMin] > 0.8 * $core_height} {
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+proc under_strap {x y} {
+  global straps
+  set best ""
+  foreach strap $straps {
+    lassign $strap centre low high
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no M5 strap reaches ($x, $y)"
+  }
+  return $best
 }
 set core [$block getCoreArea]
-set x [expr {[under_strap $x] - [$leaf_master getWidth] / 2}]
+set x [expr {[under_strap $x $y] - [$leaf_master getWidth] / 2}]
 
 set trunk_buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_trunk]
 set trunk [odb::dbNet_create $block clknet_macro_trunk]
@@ -189,7 +212,7 @@ dict for {inst pins} $macro_pins {
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
 
-  set x [expr {[under_strap $x] - [$leaf_master getWidth] / 2}]
+  set x [expr {[under_strap $x $y] - [$leaf_master getWidth] / 2}]
 
   set macro [lindex [split [$inst getName] .] 0]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_$macro]

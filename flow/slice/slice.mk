@@ -86,7 +86,7 @@ slice-place: $(SLICE_BUILD)/place.odb
 # ----------------------------------------------------------------------------
 
 $(SLICE_BUILD)/hash/cts: $(SLICE_BUILD)/place.odb FORCE
-	@flow/update_hash.sh $@ $< $(SLICE_SDC) $(SLICE_COMMON) flow/slice/cts.tcl flow/slice/grid.tcl \
+	@flow/update_hash.sh $@ $< $(SLICE_SDC) $(SLICE_COMMON) flow/slice/cts.tcl \
 	  flow/common/report_timing.tcl
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/hash/cts
