@@ -108,7 +108,7 @@ set_output_delay {*}$config -min 0   [get_ports {scan_out[11]}]
 # SI only while SE is 1 (the cell's Liberty function), and every SE pin is on
 # scan_en (floorplan check), which this mode holds at 0. Nothing launched on
 # these hops is ever captured here, and shift mode times them.
-set_false_path -through [get_pins {g_slice*/scan_out*}] -to [get_pins {g_slice*/scan_in*}]
+set_false_path -through [get_pins {g_slice*/scan_out*}] -through [get_pins {g_slice*/scan_in*}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -242,3 +242,94 @@ corners loaded after the tree, which needs the slice to be routed again and
 was not started before the deadline. Sign-off read +54.0 ps of setup at SS
 (the flow +50.1 ps) and +8.2 ps of hold at FF (the flow +8.2 ps). The other
 sign-off checks were not run.
+
+5. Second Pass: Scan, Two-Corner Repair, ECO and Sign-off
+=========================================================
+
+5.1 Scan and clock tree
+-----------------------
+
+The chains were stitched after global placement (run 9, commit 0fb8402):
+eight chains of 174 or 175 flops, each ending in a lockup latch. Placement
+read +33.3 ps at SS and 48.7% utilization. The tree stage now repairs slew
+at both corners and lifts the case on ``scan_en`` while hold is repaired, so
+that the 1,394 paths from QN to the next SI are seen. With a hold margin of
+20 ps and plain buffers the first attempt stopped::
+
+  [INFO RSZ-0046] Found 1887 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 2261 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which the flow's don't-use
+list bars, are now freed for hold repair alone, the margin is 15 ps and the
+buffer cap is 40% of the cells. The tree stage then found 1,037 endpoints and
+inserted 894 hold buffers: +60.1 ps of setup at SS and +14.8 ps of hold at FF
+under placement parasitics, with 50.6% utilization.
+
+5.2 Routing and the first full sign-off run
+-------------------------------------------
+
+Routing (run 10) gave 0 router violations, and +41.7 ps of setup at SS and
++10.7 ps of hold at FF, extracted. The first full ``signoff run`` on it took
+10.5 minutes and failed five checks:
+
+======================= ==============================================================
+Check                   Finding
+======================= ==============================================================
+routing                 8,338 Min_Area markers on M2, 942 corner spacing on M3, and more
+drc                     7,473 of V1.M2.EN.2, 758 of M3.S.6, 144 of M2.S.6
+electrical              23 to 34 pins up to 361 ps against the 320 ps slew limit
+gatesim                 every run from the second random start, at 7 ns
+ir                      1.13% on VDD and 1.40% on VSS, against 1.0%
+======================= ==============================================================
+
+The command noted the cause of the first two::
+
+  note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Both levels now write the routed database before extraction. The slew
+misses lie on two long select nets that fan out to all four lanes. The global
+route's estimate kept them under the limit and the extracted wires did not,
+so ``repair_design`` at both corners in the tree and route stages could not
+see them. A stage on the routed database (``eco.tcl``) now reads the
+extracted parasitics, repairs with 20% margin, and reroutes only the nets
+whose pins it changed or moved. The gate-level failure was the bench's: it
+judged ``csr_ack`` one ``cfg_clk`` edge before a register port reset can act
+from a random start, and it now follows the interface (section 8).
+
+After a route with the patches kept (run 11, identical figures to run 10) the
+ECO stage gave the following.
+
+========================== ========== ========= ========= ======= ===========
+Step                       Setup SS   Hold FF   Loop SS   Slew    Router
+                           (ps)       (ps)      (ps)      pins    violations
+========================== ========== ========= ========= ======= ===========
+route, extracted           +41.7      +10.7     +58.6     34      0
+ECO, extracted             +55.2      +10.8     +65.3     0       0
+========================== ========== ========= ========= ======= ===========
+
+It inserted two buffers and rerouted 55 nets. The second full run (commit
+718ef81) passed 25 checks, gatesim and drc among them, and failed only ir
+with the same figures, and the electrical pending row, under which nothing
+failed any more::
+
+  FAIL  ir           0 of 2 items passed, 579 s
+          fail drop/VDD: 1.1329 % (at most 1), 7.93 mV at clkbuf_u_bank1_lane0 (16.686, 2.97)
+          fail drop/VSS: 1.3984 % (at most 1), 9.79 mV at u_bank0_lane0.u_macro (5.26, 18.12)
+
+5.3 IR drop
+-----------
+
+The command's own ir script was run again by hand with other feeds, as a
+diagnosis and not as a check. With every M5 strap fed ideally the worst drop
+was still 7.0 mV, at the ``BUFx16f`` macro clock buffers, which sat 3.7 um
+along 18 nm rails from the nearest M5 pair (``clkbuf_u_bank1_lane0`` at
+x = 16.09 um, pair at 12.28 um). The macros read 1.2 mV in that run and 3.6
+to 9.8 mV with the real feed, so their drop lies in the M6 straps between the
+top's landings. With landings added halfway between the real ones the macros
+read at most 5.9 mV, and the buffers still 7.4 to 8.3 mV.
+
+Two changes follow. The top's M7 straps now land every 5.4 um for each net
+(276 VDD and 242 VSS feed points on the sparsest slice), and the tree stage
+sets each macro clock buffer and the trunk buffer under the nearest core M5
+strap that exists (``clkbuf_u_bank1_lane0`` now at x = 11.77 um).

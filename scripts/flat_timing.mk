@@ -1,0 +1,65 @@
+# ============================================================================
+# flat_timing.mk
+# Flat timing of both levels in OpenSTA
+# ============================================================================
+
+SHELL := /bin/bash
+BUILD ?= build
+
+FLAT_OUT           ?= $(BUILD)/flat_timing
+
+# The slice's final netlist is written after its electrical ECO, so the
+# matching parasitics are the ECO's and not the router's.
+FLAT_SLICE_NETLIST ?= $(BUILD)/qar_slice/final.v
+FLAT_SLICE_SPEF    ?= $(BUILD)/qar_slice/eco.spef
+FLAT_TOP_NETLIST   ?= $(BUILD)/qar_top/final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/qar_top/route.spef
+FLAT_CONSTRAINTS   ?= constraints
+FLAT_LIB_DIR       ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_SLICES        ?= 8
+FLAT_THREADS       ?= 4
+FLAT_TIMEOUT       ?= 3600
+
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_REPORTS  := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session).rpt)
+FLAT_INPUTS    = $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) \
+                 $(FLAT_TOP_SPEF) $(FLAT_CONSTRAINTS)/qar_top_func.sdc \
+                 $(FLAT_CONSTRAINTS)/qar_top_shift.sdc scripts/flat_timing.tcl
+
+FLAT_ENV = FLAT_OUT=$(FLAT_OUT) FLAT_LIB_DIR=$(FLAT_LIB_DIR) \
+           FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+           FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+           FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+           FLAT_SLICES=$(FLAT_SLICES) FLAT_THREADS=$(FLAT_THREADS)
+
+.PHONY: flat-timing
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# The hash covers the input paths as well as their content, so that
+# pointing a variable elsewhere redoes the sessions. A missing input is left
+# out of the hash, and the session itself reports it.
+$(FLAT_OUT)/hash/inputs: FORCE
+	@mkdir -p $(FLAT_OUT)/hash
+	@echo "$(FLAT_INPUTS) $(FLAT_SLICES)" > $(FLAT_OUT)/hash/paths
+	@flow/update_hash.sh $@ $(FLAT_OUT)/hash/paths $(wildcard $(FLAT_INPUTS))
+
+# A session that fails still leaves its summary and exit status, and the
+# table below fails on them. A session that stops early leaves no summary.
+$(FLAT_REPORTS): $(FLAT_OUT)/%.rpt: $(FLAT_OUT)/hash/inputs
+	@mkdir -p $(FLAT_OUT)/logs
+	rm -f $@ $(FLAT_OUT)/$*.status
+	$(FLAT_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  timeout $(FLAT_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl \
+	  > $(FLAT_OUT)/logs/$*.log 2>&1; echo $$? > $(FLAT_OUT)/$*.status
+	@grep -E '^(FAIL|PASS)' $(FLAT_OUT)/logs/$*.log || echo "FAIL: $*: no result line"
+
+# ----------------------------------------------------------------------------
+# Summary table
+# ----------------------------------------------------------------------------
+
+flat-timing: $(FLAT_REPORTS)
+	FLAT_TABLE=1 FLAT_OUT=$(FLAT_OUT) FLAT_SESSIONS="$(FLAT_SESSIONS)" \
+	  sta -no_init -exit scripts/flat_timing.tcl
