@@ -63,9 +63,11 @@ top-final: $(TOP_OUT)/final.gds
 
 # The previous stage is an order-only prerequisite, so that it is brought up
 # to date before its content is hashed.
+# Synthesis keeps the slice as a black box and takes its period from
+# config.mk, so the slice's pins (its LEF) are its only input from the slice,
+# and the SDC and the slice's timing views are not.
 $(TOP_OUT)/hash/synth: FORCE | $(BUILD)/qar_slice/views/READY
-	@flow/update_hash.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LEF) \
-	  $(TOP_SLICE_LIB) flow/top/config.mk
+	@flow/update_hash.sh $@ $(TOP_RTL) $(TOP_SLICE_LEF) flow/top/config.mk
 
 $(TOP_OUT)/hash/floorplan: FORCE | $(TOP_OUT)/synth.v
 	@flow/update_hash.sh $@ $(TOP_OUT)/synth.v $(TOP_SLICE_LEF) \

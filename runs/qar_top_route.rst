@@ -1,0 +1,82 @@
+.. ============================================================================
+.. qar_top_route.rst
+.. Top flow runs from scan to routing
+.. ============================================================================
+
+======================================================================
+Quote Acknowledgment Reconciler: Top Clock Tree and Route Record
+======================================================================
+
+1. Design
+=========
+
+The top's scan chains are stitched after global placement, and its clock
+tree, routing and final stages follow as make targets with content hashes
+(``top-cts``, ``top-route``, ``top-final``). Each stage loads SS and FF in
+one session, with the slice's timing view of each corner. Setup is repaired
+at SS and hold at FF, with ``scan_en`` free while hold is repaired so that
+the shift paths are seen. The GDS merges the slice's own layout.
+
+2. Scan
+=======
+
+Chains 8 to 10 take the top's ``clk`` flops in three bands and chain 11 the
+``cfg_clk`` flops. The position flops (``pos_valid`` and ``pos_data``) hang on
+a short clock branch from the pin and arrive about 500 ps before the other
+flops, so every shift path out of them failed hold by up to 477 ps at FF in
+the first tree run::
+
+  0 |  0 |  0 |  0 |  +0.0% | -477.558 | -90599.156 | ev_in_data[46]$_DFF_P_/SI
+
+They now end chain 8, where every shift path runs into them and none out of
+them. Chains 0 to 7 end in ``scan_end_k``, a rising-edge flop by the scan
+pins.
+
+3. Clock Tree Runs
+==================
+
+3.1 Slices on the tree builder's macro tree
+-------------------------------------------
+
+In the first runs the tree builder put the eight slices and the 60 clock
+gates on one macro tree, with the slices' insertion delay from their views::
+
+  [INFO CTS-0011]  Clock net "clk" for macros has 68 sinks.
+  [INFO CTS-0011]  Clock net "clk_regs" for registers has 1943 sinks.
+
+Its balancing left the registers behind the gates at up to 709 ps and the
+position flops at 90 ps, and hold repair started from 4,632 endpoints at FF.
+That run was stopped during hold repair.
+
+3.2 Slices on branches chosen by arrival
+----------------------------------------
+
+The slices now leave the tree before it is built, as the slice's own macros
+do. Afterwards the stage reads the top registers' mean arrival and the
+slice's internal insertion, the mean of its view's early and late clock tree
+paths (170.7 ps), and hangs each slice on a ``BUFx12f`` beside its pin, fed
+from the tree net whose arrival comes nearest the target. Within 100 um the
+west column found no net early enough. With 300 um and 0.1 ps a micron
+for the wire, the first slice pass read:
+
+================= =============== ===============
+Slice             Arrival (ps)    Target (ps)
+================= =============== ===============
+0 and 4 (west)    395.8, 399.5    300.1
+1, 2, 3           336.3 to 339.6  300.1
+5, 6, 7           312.6 to 341.6  300.1
+================= =============== ===============
+
+The first tree stage on that basis (run 7) read -175.9 ps of setup, on the
+scan hop from slice 3 to slice 4::
+
+  Startpoint: g_slice[3].u_slice (falling edge-triggered flip-flop clocked by clk)
+  Endpoint: g_slice[4].u_slice (rising edge-triggered flip-flop clocked by clk)
+  -175.9   slack (VIOLATED)
+
+The chain crosses the die there in half a cycle from the lockup latch.
+Nothing launched on a hop between slices is captured while ``scan_en`` is
+low, so the func SDC now declares those hops false, with that reason, and
+shift mode times them. The next tree stage (run 8) read -13.7 ps of setup
+and -3.1 ps of hold after repair, and the route stage's repair +10.3 ps of
+setup with 234 hold buffers.
