@@ -18,20 +18,29 @@ has been through the kit's DRC deck. The records are in Quote Acknowledgment Rec
 Placement Run Record, Slice Clock Tree and Route Record, and Top Placement
 Run Record.
 
-===== ======== ======== ============ =============== ======== ==== ================= === ===============
-Level Run      Commit   Stage        WNS (ps)        TNS (ps) Hold Overflow          DRC Cell area (um2)
-===== ======== ======== ============ =============== ======== ==== ================= === ===============
-slice 1 to 4   128b357  placement    +36.6 to +82.6  0        n/a  0                 n/a 1,178 (run 4)
-slice 5        ea05bbc  placement    +12.8           0        n/a  0                 n/a 1,382
-slice 6        e10f8d3  placement    +71.4           0        n/a  0                 n/a 1,409
-slice 7        bae0931  placement    +66.7           0        n/a  0                 n/a 1,400
-slice 8        4f05792  placement    +39.2           0        n/a  0                 n/a 1,378
-slice route 1  27d843f  routed       +50.1           0        +8.2 0                 0   n/a
-top   2 and 3  bring-up global route n/a             n/a      n/a  0 after 18 passes n/a n/a
-top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a  0                 n/a n/a
-top   5        0ae6091  placement    +49.5           0        n/a  0                 n/a 3,898
-top   5        0ae6091  global route -16.9           -123.4   n/a  0 after 4 passes  n/a 3,898
-===== ======== ======== ============ =============== ======== ==== ================= === ===============
+===== ======== ======== ============ =============== ======== ========= ================= === ===============
+Level Run      Commit   Stage        WNS (ps)        TNS (ps) Hold (ps) Overflow          DRC Cell area (um2)
+===== ======== ======== ============ =============== ======== ========= ================= === ===============
+slice 1 to 4   128b357  placement    +36.6 to +82.6  0        n/a       0                 n/a 1,178 (run 4)
+slice 5        ea05bbc  placement    +12.8           0        n/a       0                 n/a 1,382
+slice 6        e10f8d3  placement    +71.4           0        n/a       0                 n/a 1,409
+slice 7        bae0931  placement    +66.7           0        n/a       0                 n/a 1,400
+slice 8        4f05792  placement    +39.2           0        n/a       0                 n/a 1,378
+slice route 1  27d843f  routed       +50.1           0        +8.2      0                 0   n/a
+slice 9        0fb8402  placement    +33.3           0        n/a       0                 n/a 1,380
+slice 10       0fb8402  routed       +41.7           0        +10.7     0                 0   1,524
+slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0                 0   1,524
+slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0   1,524
+top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
+top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
+top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
+top   5        0ae6091  global route -16.9           -123.4   n/a       0 after 4 passes  n/a 3,898
+top   7        ea40d21  clock tree   -175.9          -1,078.6 -18.7     n/a               n/a n/a
+top   8        718ef81  clock tree   -13.7           -13.7    -3.1      n/a               n/a n/a
+top   8        718ef81  GRT repair   +10.3           0        -21.5     0                 n/a n/a
+top   9        644d51b  placement    +30.9           0        n/a       0                 n/a 3,911
+top   9        644d51b  clock tree   +13.6           0        -5.2      n/a               n/a n/a
+===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
 except for runs 1 to 4, where it is the synthesized area of run 4. Top run 5
