@@ -80,3 +80,26 @@ low, so the func SDC now declares those hops false, with that reason, and
 shift mode times them. The next tree stage (run 8) read -13.7 ps of setup
 and -3.1 ps of hold after repair, and the route stage's repair +10.3 ps of
 setup with 234 hold buffers.
+
+3.3 Run 9 on the routed slice's views
+-------------------------------------
+
+Run 9 (commit 644d51b) took the top from the slice's signed-off views, with
+the scan hops false in func and the M7 landings every 5.4 um. Placement read
++30.9 ps at SS. The tree stage read a slice insertion of 169.7 ps and a top
+register mean of 461.4 ps, and hung the slices 9 to 122 ps after their
+target of 291.7 ps. After repair it read +13.6 ps of setup and -5.2 ps of
+hold. The global route had no overflow (13.7% of the routing resources in
+use, M7 0.2%), and its repair left +11.3 ps of setup and inserted hold
+buffers from a worst -23.7 ps at FF, on the event input registers.
+
+4. Detailed Routing
+===================
+
+The detailed router ran on twelve threads. Its first pass ended with
+13,359 markers after about 15 minutes, and the passes after it with 2,203,
+1,688, 46 and then 20 and 5 markers, at up to 33 GB. At this landing it was
+still clearing those last markers, so no routed top database, GDS, sign-off
+run or flat timing exists yet. The top's detailed routing takes far longer
+than the slice's (35 minutes on eight threads), and a top run needs about
+three hours from synthesis on this machine.

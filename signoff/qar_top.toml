@@ -6,6 +6,11 @@
 include = ["signoff/qar_top.limits.toml", "signoff/qar_top_power.toml"]
 design  = "design.json"
 
+# The top's die is fourteen times the slice's and its own logic has 2.5
+# times the slice's cells, so every tool of the command gets three times its
+# time-out.
+patience = 3
+
 [files]
 synth = "build/qar_top/synth.v"
 odb   = "build/qar_top/final.odb"

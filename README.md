@@ -8,21 +8,29 @@ position update with the filled quantity and notional. It is built in ASAP7 for
 each with eight `fakeregfile_128x64` macros) around a spine of top logic
 (`qar_top`).
 
-![Placed top level: eight slices (grey) about the spine](runs/qar_top_layout.png)
+![Routed slice: signal wires by layer over the macro row](runs/qar_slice_route.png)
+
+![Top level at its first global route: routing use over the spine, slices obstructed](runs/qar_top_congestion.png)
 
 The function, ports, register map, floorplan and clocking are specified in
 Quote Acknowledgment Reconciler: Specification and its Interface document,
-both under doc/, with the floorplans of each level, the model-checking
-results and the design review beside them.
+both under doc/, with the floorplans of each level, the slice's hand-off, the
+model-checking results and the design review beside them.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and testbench, the
-constraints and both levels' flows through placement exist, and the bench,
-coverage and mutant checks of the sign-off command pass at both levels. The
-slice has a first pass through its clock tree, routing and GDS. The top's
-clock tree and routing, the full sign-off runs and flat timing have not been
-run yet, and the RTL is not frozen.
+The slice is signed off: `signoff run signoff/qar_slice.toml --record` gave
+SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
+(runs/qar_slice_signoff.txt). The top is not signed off. Its
+flow now runs from synthesis through scan, a clock tree balanced to the
+slices' views, global and detailed routing; in top run 9 (commit 644d51b)
+the detailed router was still clearing its last markers when this landing
+was made, so the top has no routed database, GDS, full sign-off run or
+flat timing figures yet. The design as a whole is therefore not signed
+off.
+
+The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit.
 
 The table below gives the targets against the measured figures. Each figure
 names the commit and the run that produced it. The run table and the run
@@ -30,45 +38,63 @@ records are under runs/.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Events per cycle, sustained | 1.0 | 1.0 | 38a6f3e, bench `test=workload` | met |
-| Registrations per cycle, sustained | 1.0 | 1.0 | 38a6f3e, bench `test=workload` | met |
-| Latency, event pin to update pin | at most 12 cycles | 10 cycles | 38a6f3e, bench (every update checked) | met |
-| Bench, coverage, mutants (top) | pass | pass; 29 of 30 and 20 of 20 mutants caught | 38a6f3e, `signoff --only bench,coverage,mutants` | met |
-| Bench, mutants (slice) | pass | pass; 30 of 30 and 20 of 20 caught | 38a6f3e, `signoff --only bench,mutants` | met |
-| Slice setup slack at SS, placed | at least -55 ps | +39.2 ps | 4f05792, slice placement run 8 | met at placement |
-| Record-update loop slack at SS, placed | at least +50 ps reserve for the ECO | +39.2 ps (+12.8 to +82.6 over runs 1 to 8) | 4f05792, slice placement run 8 | open, judged after routing |
-| Top setup slack at SS, placed | at least -55 ps | +49.5 ps (-16.9 ps at first global route) | 0ae6091, top placement run 5 | met at placement |
-| SLVT share, slice | at most 32% | 20.0% | 4f05792, slice placement run 8 | met |
-| SLVT share, top | at most 32% | 23.3% placed, 29.9% synthesized | 0ae6091, top placement run 5 | met, little margin |
-| Slice utilization | 53% | 48.7% placed | 4f05792, slice placement run 8 | placed only |
-| Slice outline | 2:1 | 125.28 x 62.64 um | 4f05792, slice placement run 8 | met |
+| Events per cycle, sustained | 1.0 | 1.0 | e85c228, sign-off bench `test=workload` | met |
+| Registrations per cycle, sustained | 1.0 | 1.0 | e85c228, sign-off bench `test=workload` | met |
+| Latency, event pin to update pin | at most 12 cycles | 10 cycles, 18 events | 644d51b, `make check-latency` | met |
+| Bench, coverage, mutants, gate-level simulation (slice) | pass | pass: 100% lines and branches, mutants 100%, gatesim 24 of 24 | e85c228, slice sign-off run 3 | met |
+| Slice setup at SS, hold at FF, extracted | no violation | +49.4 ps, +5.8 ps (shift: +848.9, +5.8) | e85c228, slice sign-off run 3 | met, thin hold |
+| Record-update loop at SS | +50 ps reserve for the ECO | +64.8 ps | e85c228, slice run 12, ECO stage | met |
+| Slice IR drop, static, TT | at most 1.0% | 0.51% (3.55 mV) | e85c228, slice sign-off run 3 | met |
+| Slice DRC, LVS, routing, antenna | clean | clean; antenna not applicable (no rules in the kit) | e85c228, slice sign-off run 3 | met |
+| Slice utilization, routed | at most 53% | 50.6% | e85c228, `make check-floorplan-slice` on final.odb | met |
+| Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
+| SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
+| Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
+| Top setup at SS, hold at FF | no violation | +11.3 ps setup after the global-route repair; hold -23.7 ps before it | 644d51b, top run 9 (placement parasitics, then global route) | open, not routed |
+| Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
-| Slice setup at SS and hold at FF, routed and extracted | no violation | +50.1 ps, +8.2 ps; record loop +71.8 ps | 27d843f, slice route run (flow's own extraction) | first pass |
-| Slice timing check of the sign-off command | pass | fails electrical: 12 pins 4.5 ps over the slew limit at FF | 27d843f, `signoff --only timing` | open |
-| Top setup and hold, extracted; flat timing | no violation | not run | | open |
-| Static IR drop | 1.0% slice, 2.0% top | not run | | open |
-| Slice routing | no violation | 0 router violations; the kit has no antenna rules | 27d843f, slice route run | first pass |
-| DRC, LVS | clean | not run | | open |
-| Scan chains | 8 per slice, 4 at the top | flops swapped, chains not stitched | | open |
+| SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
+| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | stitched; shifted on the placed netlist: 1,393 or 1,401 on chains 0 to 7, 1,804, 1,644, 1,644 and 84 on 8 to 11 | d77d3de, `scripts/scan_shift.sh top` on a netlist written from the placement of top run 6 | met at placement |
+| Top IR drop, static, TT | at most 2.0% | not run | | open |
+| Top DRC, LVS, full sign-off | pass | not run | | open |
+| Flat timing, both levels, SS and FF | no violation | script done and seen to fail on bad inputs; not run on a routed top | 6679c0b, `make flat-timing` | open |
+| Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
 
-Cell counts, at synthesis: the slice has 9,220 cells, 8 of them macros (commit
-4f05792), where the requirements estimated 22,000, and the top's own logic has
-23,799 (commit bae0931), against an estimate of 17,000. Placed, they are 9,372
-and 24,952 cells without taps. With eight slices the design holds about 97,600
+Cell counts, at synthesis: the slice has 9,212 cells (commit e85c228), where
+the requirements estimated 22,000, and the top's own logic about 23,800,
+against an estimate of 17,000. With eight slices the design holds about 97,500
 cells at synthesis, well below the estimated 193,000. Eight slices is the
 largest accepted count, so it comes nearest that figure. No logic is added to
 reach a size.
 
-Known weaknesses at this stage: the slice's timing views come from its placed
-database before its clock tree. Its clock gates then drive a few hundred
-flip-flops each, which puts about 770 ps into the view's clock tree path, and
-the top, timed with ideal clocks, subtracts that from every output arc. The
-paths from the slices into the merge registers are therefore timed with a
-clock-to-output of about -580 ps and are in effect untimed until views are
-written after the slice's clock tree. Case C7 of the record model
-(specification, section 5.8) is open, and `make model` and `make test-c7` fail
-on it.
+## Open items and weaknesses
+
+- Record case C7 of the record model (specification, section 5.8) is open.
+  `make model` and `make test-c7` fail on it, and it stands in
+  signoff/pending (record_model).
+- The locked planned sizes (44,000 and 34,000 cells) double the
+  requirements' estimates; listed in signoff/pending (planned_cells).
+- The slice's hold margin at FF is thin: +5.8 ps in the sign-off run, and
+  flat timing reads hold inside a partition a few picoseconds worse.
+- Each slice hangs on a clock branch chosen by arrival; the slices' pins
+  came 9 to 122 ps after their target (top run 9, clock tree stage), the
+  west column latest.
+- OpenSTA 3.1.0 and OpenROAD 26Q2 drop the ASAP7 clock gate's clock arc
+  when its SE pin is held at 1, so shift mode leaves gated registers
+  unclocked in the project's own tools. The flow's hold repair and the flat
+  timing script time shift with `scan_en` free instead, which checks both
+  the D and the SI paths.
+- Icarus 13 refuses parts of the RTL, so the four-state reset check runs on
+  the synthesized netlists. The kit ships Verilog models for its R cells
+  only; the scan shift check renames them for L and SL and uses its own
+  models of the sequential cells, which it compares with the kit's.
+- Every figure through `fakeregfile_128x64` rests on its typical view and is
+  an estimate.
+- The chip bump pitch of the top's IR feed (43.2 um for each net on M9) is
+  the project's own choice, stated in the top floorplan.
+- `make signoff` rebuilds every level from a clean checkout in hours; it
+  has not been run from a clean checkout.
 
 ## Tools
 
@@ -82,17 +108,27 @@ The project needs these tools on the machine:
 ## Building and testing
 
 `build/` is a working folder that is never committed. Each flow stage is
-redone when its inputs' content changes.
+redone when its inputs' content changes. Flow runs use eight threads for the
+slice and twelve for the top.
 
 | Command | What it does |
 |---|---|
-| `make slice-place` | slice synthesis, floorplan, power grid and placement |
-| `make top-place` | top synthesis (slices as hard macros), floorplan, grid, placement |
-| `make check-floorplan-slice check-vt-slice` | floorplan, scan and SLVT targets on the placed slice |
+| `make slice-place` | slice synthesis, floorplan, power grid, placement and scan chains |
+| `make slice-final slice-views-route` | slice clock tree, routing, ECO, fill, GDS and timing views |
+| `make slice-handoff` | the slice's hand-off views in one folder |
+| `make top-final` | top synthesis, floorplan, grid, placement, scan, clock tree, routing and GDS |
+| `make feed-points` | IR feed points of both levels, from the top's grid |
+| `make check-floorplan-slice check-vt-slice` | floorplan, scan and SLVT targets |
+| `make check-scan-slice check-scan-top` | scan shift simulation through every chain |
+| `make check-xcheck check-latency` | four-state reset simulation; latency from pin to pin |
+| `make flat-timing` | flat timing of both levels in sta, SS and FF, both modes |
+| `make signoff` | every level to GDS, the sign-off command, and every own check |
 | `make model` | the Murphi models of the record rules and the slice pipeline |
 | `make ci` | the continuous-integration steps |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks on both levels, the slice's
-flow through placement, `signoff run --early` on both levels, and the
-project's own floorplan and threshold-voltage checks with their bad inputs.
+command's lock, design, bench, coverage and mutant checks on both levels, the
+slice's flow through placement, `signoff run --early` on both levels, the
+four-state and latency simulations, the scan shift simulation of the placed
+slice, the record case C6, and the project's own floorplan and
+threshold-voltage checks, each check with its bad inputs.
