@@ -98,8 +98,11 @@ buffers from a worst -23.7 ps at FF, on the event input registers.
 
 The detailed router ran on twelve threads. Its first pass ended with
 13,359 markers after about 15 minutes, and the passes after it with 2,203,
-1,688, 46 and then 20 and 5 markers, at up to 33 GB. At this landing it was
-still clearing those last markers, so no routed top database, GDS, sign-off
-run or flat timing exists yet. The top's detailed routing takes far longer
+1,688, 46, 20, 5 and 2, and from its 25th pass on it held one marker, at
+up to 35 GB. At this landing it was in its 49th pass of 64 with that one
+marker left. The stage stops with an error when any marker is left, so no
+routed top database, GDS, sign-off run or flat timing exists yet. The next
+step is to read the marker (reports/route_drc.rpt) and clear it by an
+incremental route of its nets, as a stage on the routed database. The top's detailed routing takes far longer
 than the slice's (35 minutes on eight threads), and a top run needs about
 three hours from synthesis on this machine.

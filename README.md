@@ -24,9 +24,9 @@ SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
 (runs/qar_slice_signoff.txt). The top is not signed off. Its
 flow now runs from synthesis through scan, a clock tree balanced to the
 slices' views, global and detailed routing; in top run 9 (commit 644d51b)
-the detailed router was still clearing its last markers when this landing
-was made, so the top has no routed database, GDS, full sign-off run or
-flat timing figures yet. The design as a whole is therefore not signed
+the detailed router held one marker from its 25th pass to its 49th, where
+it was when this landing was made, so the top has no routed database, GDS,
+full sign-off run or flat timing figures yet. The design as a whole is therefore not signed
 off.
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
