@@ -6,7 +6,15 @@
 set out $::env(TOP_OUT)
 set_thread_count $::env(THREADS)
 
-read_db $out/route.odb
+# The ECO stage leaves its database even with markers; they stop the flow here
+set drc_file [open $out/reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+if {$markers > 0} {
+  error "final: $markers router markers left after the ECO stage"
+}
+
+read_db $out/eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler

@@ -46,7 +46,7 @@ define top_openroad
 	  2>&1 | tee $(TOP_OUT)/logs/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-place-report top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-place-report top-cts top-route top-eco top-final
 
 top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/floorplan.odb
@@ -55,6 +55,7 @@ top-place: $(TOP_OUT)/place.odb
 top-place-report: $(TOP_OUT)/reports/congestion.rpt
 top-cts: $(TOP_OUT)/cts.odb
 top-route: $(TOP_OUT)/route.odb
+top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -87,8 +88,13 @@ $(TOP_OUT)/hash/cts: FORCE | $(TOP_OUT)/place.odb
 $(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl
 
-$(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/route.odb
-	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb flow/top/final.tcl
+# The ECO stage reads the router's markers and the extracted parasitics too
+$(TOP_OUT)/hash/eco: FORCE | $(TOP_OUT)/route.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb $(TOP_OUT)/route.spef \
+	  $(TOP_OUT)/reports/route_drc.rpt $(TOP_SDC) flow/top/eco.tcl
+
+$(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/eco.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/eco.odb $(TOP_OUT)/reports/eco_drc.rpt flow/top/final.tcl
 
 $(TOP_OUT)/hash/place-report: FORCE | $(TOP_OUT)/place.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/place.odb flow/top/congestion.tcl
@@ -128,6 +134,9 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
 	$(call top_openroad,route)
+
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/hash/eco
+	$(call top_openroad,eco)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/hash/final
 	$(call top_openroad,final)
