@@ -96,13 +96,52 @@ buffers from a worst -23.7 ps at FF, on the event input registers.
 4. Detailed Routing
 ===================
 
-The detailed router ran on twelve threads. Its first pass ended with
-13,359 markers after about 15 minutes, and the passes after it with 2,203,
-1,688, 46, 20, 5 and 2, and from its 25th pass on it held one marker, at
-up to 35 GB. At this landing it was in its 49th pass of 64 with that one
-marker left. The stage stops with an error when any marker is left, so no
-routed top database, GDS, sign-off run or flat timing exists yet. The next
-step is to read the marker (reports/route_drc.rpt) and clear it by an
-incremental route of its nets, as a stage on the routed database. The top's detailed routing takes far longer
-than the slice's (35 minutes on eight threads), and a top run needs about
-three hours from synthesis on this machine.
+4.1 Run 9: one marker, and the database lost
+--------------------------------------------
+
+The detailed router ran on twelve threads. Its passes ended with 13,359,
+2,203, 1,688, 136, 46, 20, 6 and 5 markers, and from its 21st pass to its
+64th it held one, at up to 36.8 GB. It took 2 h 35 min. The router's own
+report (reports/route_drc.rpt)::
+
+  violation type: Metal Spacing
+          srcs: net:VSS net:net6939
+          bbox = (283.4280, 102.8870) - (283.4460, 102.9010) on Layer M3
+
+``net6939`` is a branch of the ``scan_en`` buffer tree, driven by
+``load_slew6945`` (``BUFx16f``) at (283.1, 103.1) um and reaching 17 scan
+flops of the sequence check. The ``VSS`` shape on M3 is a pad of the grid's
+via stacks from the M2 rails to the M7 straps. After extraction the stage
+read -15.0 ps of setup at SS (total -67.2 ps), on a path from an event
+register through a hold buffer (``HB4xp67``, 110 ps) into the sequence
+check, and -0.3 ps of hold at FF.
+
+The stage stopped on the marker with an error, and make deleted its
+database, as it does for a stage that fails, so that 2 h 35 min of routing
+was lost. Two changes followed (commit 6189556):
+
+- The route stage stops the router after 30 passes, since run 9 reached
+  one marker by its 21st pass, and keeps its database with the markers.
+- A new stage, ``make top-eco`` (flow/top/eco.tcl), reads the routed
+  database with its extracted parasitics. It repairs setup and hold there,
+  locks the unchanged cells while it legalizes the changed ones, and routes
+  again only the nets whose pins changed or moved together with every
+  signal net that a router marker names. The final stage reads its
+  database and stops on any marker left.
+
+Before the top's run, the ECO stage was run once on the routed slice's
+database, with a made-up marker naming ``scan_en``: it read the marker,
+rerouted three nets and ended with no marker (24 minutes of detailed
+routing on three threads).
+
+4.2 Run 10
+----------
+
+Run 10 starts again from run 9's tree database with the same inputs up to
+the router, on twelve threads, so that its passes repeat run 9's: its first
+two passes ended with 13,359 and 2,203 markers again, and after 30 passes
+it left the same one marker, at the same place, on the same net. The stage
+read the same figures as run 9: -28.0 ps of setup and -9.4 ps of hold at
+the global route, +0.9 ps and -16.8 ps after its repair, and after
+extraction -15.0 ps of setup at SS (total -67.2 ps) and -0.3 ps of hold at
+FF. It took 2 h 16 min, and its database now stands for the ECO stage.
