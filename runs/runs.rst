@@ -40,6 +40,9 @@ top   8        718ef81  clock tree   -13.7           -13.7    -3.1      n/a     
 top   8        718ef81  GRT repair   +10.3           0        -21.5     0                 n/a n/a
 top   9        644d51b  placement    +30.9           0        n/a       0                 n/a 3,911
 top   9        644d51b  clock tree   +13.6           0        -5.2      n/a               n/a n/a
+top   9        644d51b  GRT repair   +0.9            0        -16.8     0                 n/a n/a
+top   9        644d51b  routed       -15.0           -67.2    -0.3      0                 1   n/a
+top   10       6189556  routed       -15.0           -67.2    -0.3      0                 1   n/a
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,

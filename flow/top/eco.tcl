@@ -117,14 +117,15 @@ if {[regexp -line {^\[ERROR DPL-[0-9]+\].*$} $legal_log line]} {
 }
 
 set touched $marker_nets
-set changed 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $state} {
     continue
   }
-  incr changed
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -132,12 +133,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict set summary cells_changed [llength $changed_boxes]
+
+# A changed cell can take the access points of the pins beside it, and the
+# router then stops with DRT-1231 on a net that was not touched (seen in this
+# stage's first top run, on a scan flop's SE pin). The signal nets of the
+# cells that abut a changed cell in its row are routed again too; clock nets
+# keep their wires.
+set gap 54
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach changed $changed_boxes {
+    lassign $changed cx0 cy0 cx1 cy1
+    if {$x0 <= $cx1 + $gap && $x1 >= $cx0 - $gap && $y0 < $cy1 && $y1 > $cy0} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+dict set summary cells_beside $neighbours
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-dict set summary cells_changed $changed
 dict set summary nets_rerouted [dict size $touched]
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
@@ -146,8 +173,39 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # ----------------------------------------------------------------------------
 
 global_connect
-tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter 30 -verbose 1]
+
+# Should the router still stop on a pin without an access point, that pin's
+# net loses its wire too and the router runs again, up to three times.
+set attempt 0
+while 1 {
+  incr attempt
+  set try_log $reports/eco_route_$attempt.log
+  set failed [catch {tee -file $try_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter 30 -verbose 1]} message]
+  set log_file [open $try_log]
+  set route_log [read $log_file]
+  close $log_file
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || $attempt >= 3} {
+    error "eco: detailed route, attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+dict set summary route_attempts $attempt
 set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log]
 if {[llength $counts] == 0} {
   error "eco: no violation count in the detailed route log"

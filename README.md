@@ -22,12 +22,16 @@ model-checking results and the design review beside them.
 The slice is signed off: `signoff run signoff/qar_slice.toml --record` gave
 SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
 (runs/qar_slice_signoff.txt). The top is not signed off. Its
-flow now runs from synthesis through scan, a clock tree balanced to the
-slices' views, global and detailed routing; in top run 9 (commit 644d51b)
-the detailed router held one marker from its 25th pass to its 49th, where
-it was when this landing was made, so the top has no routed database, GDS,
-full sign-off run or flat timing figures yet. The design as a whole is therefore not signed
-off.
+flow runs from synthesis through scan, a clock tree balanced to the slices'
+views, global and detailed routing, and an ECO stage on the routed database.
+Top run 10 (commit 6189556) routed the top with one router marker left after
+30 passes, as run 9 had (runs/qar_top_route.rst, section 4), and read -15.0 ps
+of setup at SS and -0.3 ps of hold at FF after extraction. Its ECO stage, which
+repairs those and routes the marker's net again, was running at this landing:
+its first attempt stopped on a pin without an access point (DRT-1231), and its
+second attempt was in detailed routing. The top therefore has no final
+database, GDS, full sign-off run or flat timing figures yet, and the design as
+a whole is not signed off.
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit.
@@ -50,13 +54,13 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | +11.3 ps setup after the global-route repair; hold -23.7 ps before it | 644d51b, top run 9 (placement parasitics, then global route) | open, not routed |
+| Top setup at SS, hold at FF | no violation | -15.0 ps setup (total -67.2 ps), -0.3 ps hold, extracted after detailed routing; the ECO stage that repairs them was running at this landing | 6189556, top run 10, route stage | open |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
 | SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
 | Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | stitched; shifted on the placed netlist: 1,393 or 1,401 on chains 0 to 7, 1,804, 1,644, 1,644 and 84 on 8 to 11 | d77d3de, `scripts/scan_shift.sh top` on a netlist written from the placement of top run 6 | met at placement |
 | Top IR drop, static, TT | at most 2.0% | not run | | open |
-| Top DRC, LVS, full sign-off | pass | not run | | open |
+| Top DRC, LVS, full sign-off | pass | not run; the router left one marker (M3 spacing between a `scan_en` branch and a grid via pad) for the ECO stage | 6189556, top run 10, route stage | open |
 | Flat timing, both levels, SS and FF | no violation | script done and seen to fail on bad inputs; not run on a routed top | 6679c0b, `make flat-timing` | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
@@ -93,6 +97,10 @@ reach a size.
   an estimate.
 - The chip bump pitch of the top's IR feed (43.2 um for each net on M9) is
   the project's own choice, stated in the top floorplan.
+- The top's ECO stage stopped once on a scan flop's SE pin that had no
+  access point (DRT-1231), on a net it had not touched; it now routes that
+  net again and retries, and routes the nets of the cells beside each changed
+  cell again too.
 - `make signoff` rebuilds every level from a clean checkout in hours; it
   has not been run from a clean checkout.
 
@@ -116,7 +124,7 @@ slice and twelve for the top.
 | `make slice-place` | slice synthesis, floorplan, power grid, placement and scan chains |
 | `make slice-final slice-views-route` | slice clock tree, routing, ECO, fill, GDS and timing views |
 | `make slice-handoff` | the slice's hand-off views in one folder |
-| `make top-final` | top synthesis, floorplan, grid, placement, scan, clock tree, routing and GDS |
+| `make top-final` | top synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO and GDS |
 | `make feed-points` | IR feed points of both levels, from the top's grid |
 | `make check-floorplan-slice check-vt-slice` | floorplan, scan and SLVT targets |
 | `make check-scan-slice check-scan-top` | scan shift simulation through every chain |
