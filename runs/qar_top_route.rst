@@ -145,3 +145,69 @@ read the same figures as run 9: -28.0 ps of setup and -9.4 ps of hold at
 the global route, +0.9 ps and -16.8 ps after its repair, and after
 extraction -15.0 ps of setup at SS (total -67.2 ps) and -0.3 ps of hold at
 FF. It took 2 h 16 min, and its database now stands for the ECO stage.
+
+4.3 The ECO stage on run 10
+---------------------------
+
+First attempt, commit 6189556. The repair on the extracted parasitics
+(repair_design at a 10% margin: 15 buffers on 20 nets; setup: 12 cells
+swapped to a faster threshold voltage, one cloned; hold: 4 buffers, with
+``ev_in_valid`` left at -0.3 ps, RSZ-0064) read +11.7 ps of setup. The
+router then stopped in its first pass::
+
+  [ERROR DRT-1231] Pin u_exc_queue/g_store\[4\].store_value\[19\]$_DFF_P_/SE does not have access point
+
+on a scan flop whose net the stage had not changed. Commit 68f102d let the
+stage reroute that pin's net and call the router again, and also rerouted
+the signal nets of the cells abutting each changed cell (66 cells, 144 nets
+in all, the ``scan_en`` and select trees among them). That run's second
+attempt routed, but its markers went 2,029, 682, 631, 359 and then 355 from
+the fourth pass to the 30th, in the spine between x = 220 and 340 um and at
+the west edge: 180 shorts, 90 end-of-line keep-outs and 66 spacings, on
+M2 and M3 mostly, on the select net of the dispatch unit, on ``scan_en``
+branches and on a 115 um net of a wire buffer that the repair had added. It
+read -2.7 ps of setup at SS and +0.2 ps of hold at FF (eco_summary.rpt).
+Its database is kept outside the project's build for the flat timing below.
+
+The next attempt drops the cells beside the changed ones, and runs
+repair_design without a margin. It met DRT-1231 on the same pin, and its
+retry was routing at this landing.
+
+5. Flat Timing on the First ECO Database
+========================================
+
+``make flat-timing`` ran on the first ECO attempt's database (a netlist
+written from it, with its SPEF), with the slice's final netlist and SPEF:
+the top is routed there but still holds 354 router markers, so the figures
+are for development, not sign-off.
+
+========= ====== =========== =========== ==========
+Session   Check  Worst (ps)  TNS (ps)    Violators
+========= ====== =========== =========== ==========
+func SS   setup  -686.5      -5,621.9    75
+func FF   hold   -12.0       -12.0       1
+shift SS  setup  +507.5      0           0
+shift FF  hold   -192.0      -28,854.5   162
+========= ====== =========== =========== ==========
+
+Read from the path reports and an endpoint listing of func SS:
+
+- Eight of the 75 setup misses are the scan hops from slice 3 to slice 4
+  (up to -686.5 ps). The func constraints declare the hops false with
+  ``-through`` on the slices' scan pins, which are hierarchical pins in the
+  flat netlist; the exception did not take effect there, though no pin of it
+  was dropped. Shift mode times the same hops with +507.5 ps to spare.
+- The other 67 are event inputs into ``ev_in_data`` (up to -45.6 ps). The
+  ports' budgets count from the mean clock arrival, which in the flat
+  netlist includes the slices' 11,224 registers (mean 509.2 ps at SS,
+  against 437.6 ps for the top's 5,096), since the slices' clock pins come
+  late of their target (section 3.3).
+- func FF: ``pos_data[84]`` to ``scan_out[8]``, -12.0 ps. Chain 8 ends on
+  the position flops, which hang on the short branch from the clock pin,
+  while ``scan_out[8]`` is budgeted from the mean arrival.
+- shift FF: the position outputs, down to -192.0 ps. The shift constraints
+  budget ``pos_valid`` and ``pos_data`` from the mean arrival, where the func
+  constraints time them against the clock pin.
+- Clock insertion at SS: top registers 80.1 to 508.5 ps (mean 437.6),
+  slice registers 429.4 to 572.6 ps (mean 509.2); 332 slew and 2
+  capacitance misses are counted at SS, 199 and 2 at FF.

@@ -88,7 +88,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# In the stage's first top run, repair_design with a 10% margin put 15
+# buffers on 20 nets, among them wire buffers 115 um from their loads across
+# the spine. Without a margin it mends only the limits themselves.
+repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set enable_port [get_ports scan_en]
 unset_case_analysis $enable_port
@@ -135,31 +138,10 @@ foreach inst [$block getInsts] {
 }
 dict set summary cells_changed [llength $changed_boxes]
 
-# A changed cell can take the access points of the pins beside it, and the
-# router then stops with DRT-1231 on a net that was not touched (seen in this
-# stage's first top run, on a scan flop's SE pin). The signal nets of the
-# cells that abut a changed cell in its row are routed again too; clock nets
-# keep their wires.
-set gap 54
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach changed $changed_boxes {
-    lassign $changed cx0 cy0 cx1 cy1
-    if {$x0 <= $cx1 + $gap && $x1 >= $cx0 - $gap && $y0 < $cy1 && $y1 > $cy0} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-          dict set touched [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-dict set summary cells_beside $neighbours
+# Rerouting the nets of the cells beside each changed cell as well (66 cells,
+# 144 nets with the scan_en and select trees among them) left the router
+# stuck at 355 markers in the spine from its fourth pass to its 30th, so
+# only the changed nets and the markers' nets are routed again.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

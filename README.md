@@ -25,13 +25,14 @@ SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
 flow runs from synthesis through scan, a clock tree balanced to the slices'
 views, global and detailed routing, and an ECO stage on the routed database.
 Top run 10 (commit 6189556) routed the top with one router marker left after
-30 passes, as run 9 had (runs/qar_top_route.rst, section 4), and read -15.0 ps
-of setup at SS and -0.3 ps of hold at FF after extraction. Its ECO stage, which
-repairs those and routes the marker's net again, was running at this landing:
-its first attempt stopped on a pin without an access point (DRT-1231), and its
-second attempt was in detailed routing. The top therefore has no final
-database, GDS, full sign-off run or flat timing figures yet, and the design as
-a whole is not signed off.
+30 passes, as run 9 had, and read -15.0 ps of setup at SS and -0.3 ps of hold
+at FF after extraction. The ECO stage's first complete attempt (commit
+68f102d) repaired timing to -2.7 ps and +0.2 ps, but its router stayed at 355
+markers from its fourth pass on. A second attempt with fewer nets rerouted
+was routing at this landing (runs/qar_top_route.rst, section 4). The top
+therefore has no final database, GDS or sign-off run, and the design as a
+whole is not signed off. Flat timing ran once on the first ECO attempt's
+database, for development (section 5 of the same record).
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit.
@@ -54,14 +55,14 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | -15.0 ps setup (total -67.2 ps), -0.3 ps hold, extracted after detailed routing; the ECO stage that repairs them was running at this landing | 6189556, top run 10, route stage | open |
+| Top setup at SS, hold at FF | no violation | -2.7 ps setup, +0.2 ps hold, extracted, on a database that still has 354 router markers; after routing -15.0 ps and -0.3 ps | 68f102d, top run 10, first ECO attempt (6189556, route stage) | open |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
 | SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
 | Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | stitched; shifted on the placed netlist: 1,393 or 1,401 on chains 0 to 7, 1,804, 1,644, 1,644 and 84 on 8 to 11 | d77d3de, `scripts/scan_shift.sh top` on a netlist written from the placement of top run 6 | met at placement |
 | Top IR drop, static, TT | at most 2.0% | not run | | open |
-| Top DRC, LVS, full sign-off | pass | not run; the router left one marker (M3 spacing between a `scan_en` branch and a grid via pad) for the ECO stage | 6189556, top run 10, route stage | open |
-| Flat timing, both levels, SS and FF | no violation | script done and seen to fail on bad inputs; not run on a routed top | 6679c0b, `make flat-timing` | open |
+| Top DRC, LVS, full sign-off | pass | not run; the first ECO attempt left 354 router markers, and a second attempt was routing at this landing | 68f102d, top run 10, ECO stage | open |
+| Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs) | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
 
@@ -97,10 +98,18 @@ reach a size.
   an estimate.
 - The chip bump pitch of the top's IR feed (43.2 um for each net on M9) is
   the project's own choice, stated in the top floorplan.
-- The top's ECO stage stopped once on a scan flop's SE pin that had no
-  access point (DRT-1231), on a net it had not touched; it now routes that
-  net again and retries, and routes the nets of the cells beside each changed
-  cell again too.
+- The top's ECO stage stops on a scan flop's SE pin that has no access
+  point (DRT-1231), on a net it had not touched; it routes that net again
+  and retries. Rerouting the nets beside each changed cell as well left 355
+  markers, so the stage no longer does so.
+- Flat timing reads port budgets from a mean clock arrival that includes
+  the slices' registers, which arrive late of their target; the event inputs
+  then miss by up to 45.6 ps there, where the top's own flow sees them met.
+  The func exception for the scan hops does not take effect on the flat
+  netlist's hierarchical pins. Chain 8 ends on a position flop on the short
+  clock branch, and scan_out[8] missed hold by 12.0 ps in flat timing. The
+  shift constraints budget the position outputs from the mean arrival, where
+  func times them against the clock pin.
 - `make signoff` rebuilds every level from a clean checkout in hours; it
   has not been run from a clean checkout.
 
