@@ -52,12 +52,17 @@ set config [at_mean_arrival cfg_clk]
 # ----------------------------------------------------------------------------
 
 set core_inputs  [get_ports {ev_valid ev_data[*] leg_valid leg_data[*] exc_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set core_outputs [get_ports {pos_valid pos_data[*] leg_ready exc_valid exc_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set core_outputs [get_ports {leg_ready exc_valid exc_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
 set_input_delay  {*}$core -max 5000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
+
+# Position updates are timed against the clock pin, as in func, since their
+# flops hang on the short branch from the pin.
+set_output_delay -clock clk -max 5000 [get_ports {pos_valid pos_data[*]}]
+set_output_delay -clock clk -min 0    [get_ports {pos_valid pos_data[*]}]
 
 # ----------------------------------------------------------------------------
 # cfg_clk: register port and chain 11

@@ -211,3 +211,8 @@ Read from the path reports and an endpoint listing of func SS:
 - Clock insertion at SS: top registers 80.1 to 508.5 ps (mean 437.6),
   slice registers 429.4 to 572.6 ps (mean 509.2); 332 slew and 2
   capacitance misses are counted at SS, 199 and 2 at FF.
+
+The shift constraints now time the position outputs against the clock pin,
+as func does (commit after 8d27e66). The shift FF session on the same
+database then read -14.3 ps over one endpoint, ``pos_data[84]`` to
+``scan_out[8]``, in place of -192.0 ps over 162.

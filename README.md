@@ -62,7 +62,7 @@ records are under runs/.
 | Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | stitched; shifted on the placed netlist: 1,393 or 1,401 on chains 0 to 7, 1,804, 1,644, 1,644 and 84 on 8 to 11 | d77d3de, `scripts/scan_shift.sh top` on a netlist written from the placement of top run 6 | met at placement |
 | Top IR drop, static, TT | at most 2.0% | not run | | open |
 | Top DRC, LVS, full sign-off | pass | not run; the first ECO attempt left 354 router markers, and a second attempt was routing at this landing | 68f102d, top run 10, ECO stage | open |
-| Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs) | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
+| Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs), then -14.3 ps (`scan_out[8]` alone) with the position outputs timed against the clock pin in shift as in func | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
 
