@@ -110,6 +110,10 @@ reach a size.
   clock branch, and scan_out[8] missed hold by 12.0 ps in flat timing. The
   shift constraints budget the position outputs from the mean arrival, where
   func times them against the clock pin.
+- The func false path on the scan hops between slices lies inside one
+  clock. Its written reason rests on the SDFH cell's function and on every
+  SE pin being on `scan_en`; no formal proof or bench assertion stands
+  behind it yet, and the sign-off command notes it as needing one.
 - `make signoff` rebuilds every level from a clean checkout in hours; it
   has not been run from a clean checkout.
 
