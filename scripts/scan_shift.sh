@@ -160,11 +160,12 @@ instances() {
     }' "$1"
 }
 
-for file in "${netlists[@]}"; do
-  name=$(basename "$file")
-  instances "$file" > "$out/instances_${name%.v}.txt"
-done
-top_instances=$out/instances_$(basename "${netlist%.v}").txt
+# The lists are named by level, since both levels' netlists may be final.v
+instances "$netlist" > "$out/instances_level.txt"
+if [ "$level" = top ]; then
+  instances "$slice_netlist" > "$out/instances_slice.txt"
+fi
+top_instances=$out/instances_level.txt
 [ -s "$top_instances" ] || fail "no cell instance found in $netlist"
 
 # Every cell type needs a model
@@ -184,7 +185,7 @@ scan_flops=$(count_scan "$top_instances")
 slices=0
 end_flops=0
 if [ "$level" = top ]; then
-  slice_instances=$out/instances_$(basename "${slice_netlist%.v}").txt
+  slice_instances=$out/instances_slice.txt
   slices=$(awk '$1 == "qar_slice" { n++ } END { print n + 0 }' "$top_instances")
   end_flops=$(awk '$2 ~ /^\\?scan_end_[0-9]+$/ && $1 !~ /^SDFH/ { n++ } END { print n + 0 }' "$top_instances")
   slice_flops=$(count_scan "$slice_instances")
