@@ -169,9 +169,17 @@ branches and on a 115 um net of a wire buffer that the repair had added. It
 read -2.7 ps of setup at SS and +0.2 ps of hold at FF (eco_summary.rpt).
 Its database is kept outside the project's build for the flat timing below.
 
-The next attempt drops the cells beside the changed ones, and runs
-repair_design without a margin. It met DRT-1231 on the same pin, and its
-retry was routing at this landing.
+The second attempt (commit 8d27e66) drops the cells beside the changed
+ones and runs repair_design without a margin: 19 cells changed, 42 nets
+rerouted. It met DRT-1231 on the same pin, and its retry's markers went 741,
+430, 401, 138 and then 134 from the fifth pass to the 30th, in the same
+places as before (x = 240 to 300 um in the spine, and the west edge): 62
+shorts, 49 spacings and 18 end-of-line keep-outs, on M2 to M4 mostly, on
+``op_ev_data`` nets to the slices and on the repair's new nets. It read
+-1.7 ps of setup at SS and +0.1 ps of hold at FF. Both attempts that called
+the router a second time in one session stalled, while the run on the
+slice, which needed no second call, ended clean. The next attempt should
+reroute that pin's net before the first call, so that the router runs once.
 
 5. Flat Timing on the First ECO Database
 ========================================
@@ -211,6 +219,11 @@ Read from the path reports and an endpoint listing of func SS:
 - Clock insertion at SS: top registers 80.1 to 508.5 ps (mean 437.6),
   slice registers 429.4 to 572.6 ps (mean 509.2); 332 slew and 2
   capacitance misses are counted at SS, 199 and 2 at FF.
+
+``make check-scan-top`` on the netlist of the first ECO attempt (commit
+a70133b, which names the check's instance lists by level, after both
+netlists named final.v had shared one list): passed, 12 chains, 16,336
+flops, Verilator, 283 s.
 
 The shift constraints now time the position outputs against the clock pin,
 as func does (commit after 8d27e66). The shift FF session on the same

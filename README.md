@@ -29,7 +29,8 @@ Top run 10 (commit 6189556) routed the top with one router marker left after
 at FF after extraction. The ECO stage's first complete attempt (commit
 68f102d) repaired timing to -2.7 ps and +0.2 ps, but its router stayed at 355
 markers from its fourth pass on. A second attempt with fewer nets rerouted
-was routing at this landing (runs/qar_top_route.rst, section 4). The top
+(commit 8d27e66) read -1.7 ps and +0.1 ps, with 134 markers left from its
+fifth pass on (runs/qar_top_route.rst, section 4). The top
 therefore has no final database, GDS or sign-off run, and the design as a
 whole is not signed off. Flat timing ran once on the first ECO attempt's
 database, for development (section 5 of the same record).
@@ -55,13 +56,13 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | -2.7 ps setup, +0.2 ps hold, extracted, on a database that still has 354 router markers; after routing -15.0 ps and -0.3 ps | 68f102d, top run 10, first ECO attempt (6189556, route stage) | open |
+| Top setup at SS, hold at FF | no violation | -1.7 ps setup, +0.1 ps hold, extracted, on a database that still has 134 router markers; after routing -15.0 ps and -0.3 ps | 8d27e66, top run 10, second ECO attempt (6189556, route stage) | open |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
 | SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
-| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | stitched; shifted on the placed netlist: 1,393 or 1,401 on chains 0 to 7, 1,804, 1,644, 1,644 and 84 on 8 to 11 | d77d3de, `scripts/scan_shift.sh top` on a netlist written from the placement of top run 6 | met at placement |
+| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | shifted and checked through all 12 chains, 16,336 flops, on the netlist of the first ECO attempt's routed database | a70133b, `make check-scan-top` on top run 10's first ECO database | met on a routed, not final, netlist |
 | Top IR drop, static, TT | at most 2.0% | not run | | open |
-| Top DRC, LVS, full sign-off | pass | not run; the first ECO attempt left 354 router markers, and a second attempt was routing at this landing | 68f102d, top run 10, ECO stage | open |
+| Top DRC, LVS, full sign-off | pass | not run; the second ECO attempt left 134 router markers | 8d27e66, top run 10, ECO stage | open |
 | Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs), then -14.3 ps (`scan_out[8]` alone) with the position outputs timed against the clock pin in shift as in func | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
