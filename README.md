@@ -115,6 +115,10 @@ reach a size.
   clock. Its written reason rests on the SDFH cell's function and on every
   SE pin being on `scan_en`; no formal proof or bench assertion stands
   behind it yet, and the sign-off command notes it as needing one.
+- The top's ECO stage repeats the route stage's extraction and report
+  block, and the slice ECO's corner setup (found by the duplicates scan of
+  this change); they are to be shared once the stage has routed clean, since
+  a change to them now would go untested.
 - `make signoff` rebuilds every level from a clean checkout in hours; it
   has not been run from a clean checkout.
 
