@@ -49,13 +49,18 @@ dict set summary groute_setup_ss_ps [format %.1f [sta::worst_slack -max -corner 
 dict set summary groute_hold_ff_ps  [format %.1f [sta::worst_slack -min -corner FF]]
 
 # Repair what the routed estimate shows, with scan_en free while hold is
-# repaired so that the shift paths are seen, then place and route the changes
+# repaired so that the shift paths are seen, then place and route the changes.
+# In runs 9 and 10 the extracted setup came out 15.9 ps below the global
+# route's estimate after this repair (+0.9 ps to -15.0 ps at SS), on a path
+# through a hold buffer that the repair had added. Setup is repaired with a
+# 30 ps margin, and the hold repair keeps the same margin of setup, so that
+# the routed database needs no timing repair of its own.
 repair_design -slew_margin 10 -cap_margin 10
 set enable_port [get_ports scan_en]
 unset_case_analysis $enable_port
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 30 -max_buffer_percent 40
 set_case_analysis 0 $enable_port
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
@@ -73,6 +78,10 @@ dict set summary repair_hold_ff_ps  [format %.1f [sta::worst_slack -min -corner 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+
+# The repaired database before the router, so that a router run can start
+# again from here
+write_db $out/groute.odb
 
 global_connect
 # Run 9 reached one marker by the 21st pass and held it to the 64th, so the
