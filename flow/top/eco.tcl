@@ -119,7 +119,23 @@ if {[regexp -line {^\[ERROR DPL-[0-9]+\].*$} $legal_log line]} {
   error "eco: placement: $line"
 }
 
+# Nets whose pins had no access point in an earlier attempt of this stage
+# are routed again as well
 set touched $marker_nets
+set access_file $reports/eco_access_nets.txt
+set access_count 0
+if {[file exists $access_file]} {
+  set access_channel [open $access_file]
+  foreach name [split [string trim [read $access_channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $access_file names $name, which is not in the database"
+    }
+    dict set touched $name $net
+    incr access_count
+  }
+  close $access_channel
+}
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -156,24 +172,23 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 global_connect
 
-# Should the router still stop on a pin without an access point, that pin's
-# net loses its wire too and the router runs again, up to three times.
-set attempt 0
-while 1 {
-  incr attempt
-  set try_log $reports/eco_route_$attempt.log
-  set failed [catch {tee -file $try_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 30 -verbose 1]} message]
-  set log_file [open $try_log]
-  set route_log [read $log_file]
-  close $log_file
-  if {!$failed} {
-    break
-  }
+# In runs 9 and 10 the router stopped on a scan flop's SE pin without an
+# access point (DRT-1231), on a net that the stage had not touched, and both
+# second calls of the router in the same session stalled with over a hundred
+# markers. The stage therefore lists that pin's net and stops, and make runs
+# it again from the routed database with the net's wire destroyed.
+set route_log_file $reports/eco_route.log
+set failed [catch {tee -file $route_log_file [list detailed_route -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter 30 -verbose 1]} message]
+set log_file [open $route_log_file]
+set route_log [read $log_file]
+close $log_file
+if {$failed} {
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] == 0 || $attempt >= 3} {
-    error "eco: detailed route, attempt $attempt: $message"
+  if {[llength $pins] == 0} {
+    error "eco: detailed route: $message"
   }
+  set access_channel [open $access_file a]
   foreach {line pin} $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -181,13 +196,13 @@ while 1 {
       error "eco: DRT-1231 names $pin, which is not in the database"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts $access_channel [$net getName]
+    puts "eco: $pin has no access point; net [$net getName] is listed for the next attempt"
   }
+  close $access_channel
+  error "eco: DRT-1231, nets listed in $access_file"
 }
-dict set summary route_attempts $attempt
+dict set summary access_nets $access_count
 set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log]
 if {[llength $counts] == 0} {
   error "eco: no violation count in the detailed route log"

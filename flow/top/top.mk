@@ -135,8 +135,19 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
 $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
 	$(call top_openroad,route)
 
+# The ECO stage stops when the router finds a pin without an access point
+# (DRT-1231) and lists that pin's net. It then starts again from the routed
+# database, at most three times, and the listed nets are routed afresh.
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/hash/eco
-	$(call top_openroad,eco)
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	@rm -f $(TOP_OUT)/reports/eco_access_nets.txt
+	@set -o pipefail; for attempt in 1 2 3; do \
+	  echo "openroad flow/top/eco.tcl, attempt $$attempt"; \
+	  if $(TOP_ENV) openroad -no_init -exit flow/top/eco.tcl 2>&1 | tee $(TOP_OUT)/logs/eco_$$attempt.log; then \
+	    cp $(TOP_OUT)/logs/eco_$$attempt.log $(TOP_OUT)/logs/eco.log; exit 0; \
+	  fi; \
+	  grep -q "is listed for the next attempt$$" $(TOP_OUT)/logs/eco_$$attempt.log || break; \
+	done; rm -f $@; exit 1
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/hash/final
 	$(call top_openroad,final)
