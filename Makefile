@@ -29,6 +29,7 @@ FORCE:
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/scan_shift.mk
+-include scripts/scan_hop.mk
 -include scripts/flat_timing.mk
 
 .PHONY: ci model test-c6 test-c7

@@ -46,6 +46,11 @@ step latency        make check-latency check-latency-bad
 # Scan shift through the placed slice's chains, and its bad inputs
 step scan_slice     make build/qar_slice/place.v check-scan-slice check-scan-bad SCAN_SLICE_NETLIST=build/qar_slice/place.v
 
+# Proof of the func false path on the scan hops, on the placed slice and the
+# synthesized top, and its bad inputs
+step scan_hop       make build/qar_slice/place.v check-scan-hop-slice check-scan-hop-top check-scan-hop-bad \
+                      HOP_SLICE_NETLIST=build/qar_slice/place.v HOP_TOP_NETLIST=build/qar_top/synth.v
+
 # Directed test of the record model's case C6
 step record_c6      bash scripts/test_record_case.sh c6
 

@@ -85,15 +85,7 @@ for tool in "${tools[@]}"; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-kit_logic=()
-for group in AO OA SIMPLE INVBUF; do
-  kit_logic+=("$kit/asap7sc7p5t_${group}_RVT_TT_201020.v")
-done
-kit_empty=$kit/empty.v
-kit_sequential=$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v
-cells=$root/tb/scan/qar_scan_cells.v
-macro=$root/sim/fakeregfile_128x64.v
+source "$root/scripts/cell_models.sh" || fail "cannot read scripts/cell_models.sh"
 
 netlists=("$netlist")
 listings=("$listing")
@@ -129,18 +121,7 @@ for flavor in L SL; do
   library+=("$out/cells/logic_$flavor.v" "$out/cells/sequential_$flavor.v")
 done
 
-# Own sequential models against the kit's, which are renamed to KIT
-sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_KIT/g' "$kit_sequential" > "$out/cells/kit_sequential.v" \
-  || fail "cannot rename the kit's sequential models"
-timeout 300 iverilog -g2012 -s qar_scan_cell_tb -o "$out/cells/cell_check.vvp" \
-  "$root/tb/scan/qar_scan_cell_tb.sv" "$cells" "$out/cells/kit_sequential.v" \
-  > "$out/cell_check_build.log" 2>&1 \
-  || fail "the cell model bench does not build, log in $out/cell_check_build.log"
-timeout 300 vvp -n "$out/cells/cell_check.vvp" > "$out/cell_check.log" 2>&1 \
-  || fail "the cell model bench exited with $?, log in $out/cell_check.log"
-grep -q '^cell models: .* agree' "$out/cell_check.log" \
-  || fail "own cell models differ from the kit's: $(grep -m1 '^error' "$out/cell_check.log")"
-grep '^cell models' "$out/cell_check.log"
+check_cell_models "$out"
 
 # ----------------------------------------------------------------------------
 # Netlist contents

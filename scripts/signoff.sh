@@ -52,12 +52,13 @@ step top_signoff    signoff run signoff/qar_top.toml
 step flat_timing    make flat-timing
 step scan_slice     make check-scan-slice
 step scan_top       make check-scan-top
+step scan_hop       make check-scan-hop-slice check-scan-hop-top
 step xcheck         make check-xcheck
 step latency        make check-latency
 step floorplan      make check-floorplan-slice check-floorplan-top
 step vt_share       make check-vt-slice check-vt-top
 step feed_points    make feed-points
-step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad
+step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad
 step record_c7      bash scripts/test_record_case.sh c7
 
 echo

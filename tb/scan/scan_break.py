@@ -123,4 +123,5 @@ def main():
     print(f"scan_break.py: {note}")
 
 
-main()
+if __name__ == "__main__":
+    main()
