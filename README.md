@@ -112,9 +112,13 @@ reach a size.
   shift constraints budget the position outputs from the mean arrival, where
   func times them against the clock pin.
 - The func false path on the scan hops between slices lies inside one
-  clock. Its written reason rests on the SDFH cell's function and on every
-  SE pin being on `scan_en`; no formal proof or bench assertion stands
-  behind it yet, and the sign-off command notes it as needing one.
+  clock. `make check-scan-hop-slice` proves it on the slice netlist: with
+  `scan_en` at 0, no scan input reaches a state element or an output
+  (commit 2a1d366, on the slice's final.v and, in CI, on its placed
+  netlist). `make check-scan-hop-top` shows every slice's `scan_en` at 0
+  with the port at 0; it has run on the synthesized top only, since no
+  final top netlist exists yet. The constraint's comment does not name the
+  check yet, since a change to the top's SDC restarts the top's flow.
 - The top's ECO stage repeats the route stage's extraction and report
   block, and the slice ECO's corner setup (found by the duplicates scan of
   this change); they are to be shared once the stage has routed clean, since
@@ -146,6 +150,7 @@ slice and twelve for the top.
 | `make feed-points` | IR feed points of both levels, from the top's grid |
 | `make check-floorplan-slice check-vt-slice` | floorplan, scan and SLVT targets |
 | `make check-scan-slice check-scan-top` | scan shift simulation through every chain |
+| `make check-scan-hop-slice check-scan-hop-top` | proof that no scan hop between slices is captured in func mode |
 | `make check-xcheck check-latency` | four-state reset simulation; latency from pin to pin |
 | `make flat-timing` | flat timing of both levels in sta, SS and FF, both modes |
 | `make signoff` | every level to GDS, the sign-off command, and every own check |
@@ -156,5 +161,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on both levels, the
 slice's flow through placement, `signoff run --early` on both levels, the
 four-state and latency simulations, the scan shift simulation of the placed
-slice, the record case C6, and the project's own floorplan and
+slice, the scan hop proof on the placed slice and the synthesized top, the
+record case C6, and the project's own floorplan and
 threshold-voltage checks, each check with its bad inputs.
