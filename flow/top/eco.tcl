@@ -82,9 +82,18 @@ dict set summary marker_nets [dict size $marker_nets]
 # parasitics, with scan_en free while hold is repaired so that the shift
 # paths are seen. Unchanged cells are locked while the changed ones are
 # legalized, and only the nets whose pins change or move are routed again.
+# A cell keeps its wires when only its threshold voltage changes, since the
+# L, R and SL flavors share one footprint and pin layout
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+  return [list $base {*}[$inst getLocation]]
+}
+
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -103,8 +112,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -137,10 +145,13 @@ if {[file exists $access_file]} {
   close $access_channel
 }
 set changed_boxes {}
+set swapped 0
 foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
     continue
   }
   set box [$inst getBBox]
@@ -153,6 +164,7 @@ foreach inst [$block getInsts] {
   }
 }
 dict set summary cells_changed [llength $changed_boxes]
+dict set summary vt_swapped $swapped
 
 # Rerouting the nets of the cells beside each changed cell as well (66 cells,
 # 144 nets with the scan_en and select trees among them) left the router

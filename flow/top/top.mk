@@ -202,3 +202,12 @@ $(TOP_OUT)/layout.png: $(TOP_OUT)/place.def flow/common/layout_picture.py
 
 .PHONY: top-picture
 top-picture: $(TOP_OUT)/layout.png
+
+# Routed layout picture, signal wires by layer
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.odb flow/common/layout_picture.py
+	klayout -b -r flow/common/layout_picture.py -rd def=$(TOP_OUT)/final.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd picture=$@ -rd width=1200 -rd routed=1 \
+	  > $(TOP_OUT)/logs/final_picture.log 2>&1
+
+.PHONY: top-final-picture
+top-final-picture: $(TOP_OUT)/final.png
