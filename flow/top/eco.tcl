@@ -97,17 +97,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# In the stage's first top run, repair_design with a 10% margin put 15
-# buffers on 20 nets, among them wire buffers 115 um from their loads across
-# the spine. Without a margin it mends only the limits themselves.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-set enable_port [get_ports scan_en]
-unset_case_analysis $enable_port
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_case_analysis 0 $enable_port
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {$::env(TOP_ECO_REPAIR)} {
+  # In the stage's first top run, repair_design with a 10% margin put 15
+  # buffers on 20 nets, among them wire buffers 115 um from their loads across
+  # the spine. Without a margin it mends only the limits themselves.
+  repair_design
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  set enable_port [get_ports scan_en]
+  unset_case_analysis $enable_port
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  set_case_analysis 0 $enable_port
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+dict set summary timing_repair $::env(TOP_ECO_REPAIR)
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -32,7 +32,13 @@ TOP_FF_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VTS),$(wildcard $
                $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                $(TOP_SLICE_FF_LIB)
 
+# TOP_ECO_REPAIR=0 runs the ECO stage on the router's markers alone, without
+# timing repair, so that a routed top reaches GDS and a full sign-off run with
+# its timing misses shown
+TOP_ECO_REPAIR ?= 1
+
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
+           TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) \
            TOP_LEFS="$(TOP_LEFS)" TOP_SS_LIBS="$(TOP_SS_LIBS)" \
            TOP_FF_LIBS="$(TOP_FF_LIBS)" \
            TOP_DONT_USE="$(TOP_DONT_USE)"
@@ -90,8 +96,13 @@ $(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
 
 # The ECO stage reads the router's markers and the extracted parasitics too
 $(TOP_OUT)/hash/eco: FORCE | $(TOP_OUT)/route.odb
+	@mkdir -p $(TOP_OUT)/hash
+	@echo "repair $(TOP_ECO_REPAIR)" > $(TOP_OUT)/hash/eco_mode.new
+	@cmp -s $(TOP_OUT)/hash/eco_mode.new $(TOP_OUT)/hash/eco_mode \
+	  || mv $(TOP_OUT)/hash/eco_mode.new $(TOP_OUT)/hash/eco_mode
+	@rm -f $(TOP_OUT)/hash/eco_mode.new
 	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb $(TOP_OUT)/route.spef \
-	  $(TOP_OUT)/reports/route_drc.rpt $(TOP_SDC) flow/top/eco.tcl
+	  $(TOP_OUT)/reports/route_drc.rpt $(TOP_SDC) flow/top/eco.tcl $(TOP_OUT)/hash/eco_mode
 
 $(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/eco.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/eco.odb $(TOP_OUT)/reports/eco_drc.rpt flow/top/final.tcl
