@@ -37,8 +37,14 @@ TOP_FF_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VTS),$(wildcard $
 # its timing misses shown
 TOP_ECO_REPAIR ?= 1
 
+# TOP_FINAL_SOURCE=route builds the final database from the routed one, with
+# the router's markers left in it and listed, for a first full sign-off run
+# while the ECO stage does not route clean
+TOP_FINAL_SOURCE ?= eco
+TOP_FINAL_STAGE  := $(if $(filter route,$(TOP_FINAL_SOURCE)),route,eco)
+
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
-           TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) \
+           TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_FINAL_STAGE=$(TOP_FINAL_STAGE) \
            TOP_LEFS="$(TOP_LEFS)" TOP_SS_LIBS="$(TOP_SS_LIBS)" \
            TOP_FF_LIBS="$(TOP_FF_LIBS)" \
            TOP_DONT_USE="$(TOP_DONT_USE)"
@@ -104,8 +110,13 @@ $(TOP_OUT)/hash/eco: FORCE | $(TOP_OUT)/route.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb $(TOP_OUT)/route.spef \
 	  $(TOP_OUT)/reports/route_drc.rpt $(TOP_SDC) flow/top/eco.tcl $(TOP_OUT)/hash/eco_mode
 
-$(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/eco.odb
-	@flow/update_hash.sh $@ $(TOP_OUT)/eco.odb $(TOP_OUT)/reports/eco_drc.rpt flow/top/final.tcl
+$(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/$(TOP_FINAL_STAGE).odb
+	@echo "source $(TOP_FINAL_STAGE)" > $(TOP_OUT)/hash/final_source.new
+	@cmp -s $(TOP_OUT)/hash/final_source.new $(TOP_OUT)/hash/final_source \
+	  || mv $(TOP_OUT)/hash/final_source.new $(TOP_OUT)/hash/final_source
+	@rm -f $(TOP_OUT)/hash/final_source.new
+	@flow/update_hash.sh $@ $(TOP_OUT)/$(TOP_FINAL_STAGE).odb \
+	  $(TOP_OUT)/reports/$(TOP_FINAL_STAGE)_drc.rpt flow/top/final.tcl $(TOP_OUT)/hash/final_source
 
 $(TOP_OUT)/hash/place-report: FORCE | $(TOP_OUT)/place.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/place.odb flow/top/congestion.tcl
