@@ -181,6 +181,72 @@ the router a second time in one session stalled, while the run on the
 slice, which needed no second call, ended clean. The next attempt should
 reroute that pin's net before the first call, so that the router runs once.
 
+4.4 Run 11 from an empty build
+------------------------------
+
+Run 11 (commit 5e19848, twelve threads) rebuilt both levels from an empty
+build folder. The slice's flow repeated its signed-off run exactly
+(+49.4 ps and +5.8 ps after its ECO stage), and ``signoff run`` on it gave
+SIGNOFF PASS again (28 checks, 25 minutes on three cores). The top took
+19 minutes from synthesis to the end of its clock tree stage, and its
+placement and tree figures repeated run 9's (+30.9 ps placed; +13.6 ps and
+-5.2 ps after the tree).
+
+One change reached the route stage. Runs 9 and 10 had lost 15.9 ps of
+setup between the global route's estimate and extraction, so the repair at
+global route now aims at a 30 ps setup margin, and the hold repair keeps
+it. That repair reached +13.7 ps (not 30 ps) and left hold at -18.2 ps
+against its estimate, after 199 hold buffers.
+The router then ran 30 passes in 2 h 31 min at up to 38.9 GB, ending with
+13,750, 2,438, 1,855, 146, 61 and 27 markers and then 2 from its 26th pass.
+Both are M3 spacings between a signal and a ``VSS`` via pad of the grid,
+one on run 10's ``scan_en`` branch::
+
+  violation type: Metal Spacing
+          srcs: net:VSS net:net6939
+          bbox = (283.4280, 102.8870) - (283.4460, 102.9010) on Layer M3
+
+After extraction the stage read -25.4 ps of setup at SS (total -134.3 ps),
+on event inputs into ``ev_in_data``, and +2.7 ps of hold at FF. The margin
+did not carry through: the global route's estimate overstated setup by
+39 ps on these paths.
+
+4.5 The ECO stage on run 11
+---------------------------
+
+Three ECO runs started from run 11's routed database on twelve threads.
+None met DRT-1231 this time. The table gives their router markers after
+each pass.
+
+========= ======== ============================================= =====================
+Attempt   Commit   Repair                                        Markers by pass
+========= ======== ============================================= =====================
+1         295444d  3 buffers on 6 slew nets, 24 cells to a        661, 258, 254, then
+                   faster threshold voltage (+10.2 ps at SS), 11  stopped
+                   hold buffers (from -8.1 ps to +1.7 ps)
+2         15b00df  the same, with the 24 swapped cells keeping    333 halfway through
+                   their wires                                    pass 0, then stopped
+3         e1ebfb6  none (``TOP_ECO_REPAIR=0``): the two marker    292 after pass 0,
+                   nets alone                                     then stopped
+========= ======== ============================================= =====================
+
+Attempt 2 met exactly the markers of attempt 1 at the same point of its
+first pass, so the swapped cells' nets were not their cause. Attempt 3
+routes only the two nets that the route stage's markers name, and its first
+pass ended with 292 markers, so most of the ECO router's markers lie in
+wiring that the stage does not touch. The route stage's own router had
+ended with two. Why the saved database reads differently to a second router
+session has not been found. No attempt finished, so no report names those
+markers. All three were stopped by hand to leave time for a full sign-off
+run.
+
+The final database and GDS were then built from the routed database with
+its two markers in place (``make top-final TOP_FINAL_SOURCE=route``, commit
+02a60cf). That was the top's first final stage, and it stopped at once on
+``filler_placement``, which took the flavors' filler pairs as nested lists
+(DPL-0039); the masters now go as one flat list. The GDS merge took about a
+minute (168 MB).
+
 5. Flat Timing on the First ECO Database
 ========================================
 

@@ -31,6 +31,7 @@ slice 9        0fb8402  placement    +33.3           0        n/a       0       
 slice 10       0fb8402  routed       +41.7           0        +10.7     0                 0   1,524
 slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0                 0   1,524
 slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0   1,524
+slice 13       5e19848  ECO, routed  +49.4           0        +5.8      0                 0   1,524
 top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
 top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
 top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
@@ -43,11 +44,15 @@ top   9        644d51b  clock tree   +13.6           0        -5.2      n/a     
 top   9        644d51b  GRT repair   +0.9            0        -16.8     0                 n/a n/a
 top   9        644d51b  routed       -15.0           -67.2    -0.3      0                 1   n/a
 top   10       6189556  routed       -15.0           -67.2    -0.3      0                 1   n/a
+top   11       5e19848  clock tree   +13.6           0        -5.2      n/a               n/a n/a
+top   11       5e19848  GRT repair   +13.7           0        -18.2     0                 n/a n/a
+top   11       5e19848  routed       -25.4           -134.3   +2.7      0                 2   n/a
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
 except for runs 1 to 4, where it is the synthesized area of run 4. Top run 5
 used the RTL of commit bae0931, with the scripts committed in 0ae6091, and
 the slice's provisional views from slice run 7. Those views carry the
-slice's pre-tree clock latency, so the paths from the slices into the merge
-registers are not timed in any top run yet.
+slice's pre-tree clock latency, so that run did not time the paths from the
+slices into the merge registers. Slice run 13 and top run 11 started from an
+empty build folder; the slice repeated run 12 exactly.

@@ -12,6 +12,8 @@ each with eight `fakeregfile_128x64` macros) around a spine of top logic
 
 ![Top level at its first global route: routing use over the spine, slices obstructed](runs/qar_top_congestion.png)
 
+![Routed top, run 11: signal wires by layer in the spine, slices as blocks](runs/qar_top_route.png)
+
 The function, ports, register map, floorplan and clocking are specified in
 Quote Acknowledgment Reconciler: Specification and its Interface document,
 both under doc/, with the floorplans of each level, the slice's hand-off, the
@@ -21,18 +23,22 @@ model-checking results and the design review beside them.
 
 The slice is signed off: `signoff run signoff/qar_slice.toml --record` gave
 SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
-(runs/qar_slice_signoff.txt). The top is not signed off. Its
-flow runs from synthesis through scan, a clock tree balanced to the slices'
-views, global and detailed routing, and an ECO stage on the routed database.
-Top run 10 (commit 6189556) routed the top with one router marker left after
-30 passes, as run 9 had, and read -15.0 ps of setup at SS and -0.3 ps of hold
-at FF after extraction. The ECO stage's first complete attempt (commit
-68f102d) repaired timing to -2.7 ps and +0.2 ps, but its router stayed at 355
-markers from its fourth pass on. A second attempt with fewer nets rerouted
-(commit 8d27e66) read -1.7 ps and +0.1 ps, with 134 markers left from its
-fifth pass on (runs/qar_top_route.rst, section 4). The top
-therefore has no final database, GDS or sign-off run, and the design as a
-whole is not signed off. Flat timing ran once on the first ECO attempt's
+(runs/qar_slice_signoff.txt). Slice run 13 rebuilt it from an empty build
+folder at commit 5e19848, repeated every figure, and passed again (28
+checks). The top is not signed off. Its flow runs from synthesis through
+scan, a clock tree balanced to the slices' views, global and detailed
+routing, and an ECO stage on the routed database. Top run 11 (commit
+5e19848, from an empty build) took 19 minutes to the end of its clock tree
+and 2 h 31 min in its router, which left two markers (M3 spacings to a
+`VSS` via pad of the grid). After extraction it read -25.4 ps of setup at
+SS on event inputs and +2.7 ps of hold at FF. Two ECO runs with timing
+repair stood at about 255 router markers after three passes and were
+stopped, and so was a third that routed only the two markers' nets, at 292
+markers after its first pass (runs/qar_top_route.rst, sections 4.4 and
+4.5). The top's final database and GDS were therefore built from the routed
+database with its two markers in place (`make top-final
+TOP_FINAL_SOURCE=route`, commit 02a60cf), for a first full sign-off run of
+the top that shows its misses. The design as a whole is not signed off. Flat timing ran once, on an earlier routed top
 database, for development (section 5 of the same record).
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
@@ -56,13 +62,13 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | -1.7 ps setup, +0.1 ps hold, extracted, on a database that still has 134 router markers; after routing -15.0 ps and -0.3 ps | 8d27e66, top run 10, second ECO attempt (6189556, route stage) | open |
+| Top setup at SS, hold at FF | no violation | -25.4 ps setup (event inputs), +2.7 ps hold, extracted after routing; an ECO with timing repair reached +10.2 ps and +1.7 ps on its own estimate but did not route clean | 5e19848, top run 11, route stage; 295444d, ECO attempt 1 | open |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
 | SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
 | Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | shifted and checked through all 12 chains, 16,336 flops, on the netlist of the first ECO attempt's routed database | a70133b, `make check-scan-top` on top run 10's first ECO database | met on a routed, not final, netlist |
 | Top IR drop, static, TT | at most 2.0% | not run | | open |
-| Top DRC, LVS, full sign-off | pass | not run; the second ECO attempt left 134 router markers | 8d27e66, top run 10, ECO stage | open |
+| Top DRC, LVS, full sign-off | pass | GDS built from the routed database with its 2 router markers; the full sign-off run had not finished when this table was written | 02a60cf, top run 11 | open |
 | Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs), then -14.3 ps (`scan_out[8]` alone) with the position outputs timed against the clock pin in shift as in func | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
@@ -99,10 +105,22 @@ reach a size.
   an estimate.
 - The chip bump pitch of the top's IR feed (43.2 um for each net on M9) is
   the project's own choice, stated in the top floorplan.
-- The top's ECO stage stops on a scan flop's SE pin that has no access
-  point (DRT-1231), on a net it had not touched; it routes that net again
-  and retries. Rerouting the nets beside each changed cell as well left 355
-  markers, so the stage no longer does so.
+- The top's ECO stage does not route clean. In run 10 it met DRT-1231 on a
+  scan flop's SE pin and stalled at 134 and 355 markers after calling the
+  router a second time. It now lists such a pin's net and starts again in a
+  new session, and keeps the wires of cells whose threshold voltage alone
+  changes. In run 11 its router read 661 markers after the first pass and
+  about 255 after the third with timing repair, and most markers lie in
+  wiring that the stage does not touch, since a run that routes only the
+  two marker nets read 131 a third of the way through its first pass. The
+  cause is not known yet.
+- The route stage's last two markers in run 11, and run 10's one, are M3
+  spacings between a signal and a `VSS` via pad of the grid's stacks in the
+  spine. The router's `-repair_pdn_vias` option, which removes grid vias
+  that cause such markers, has not been tried.
+- The repair at global route aimed at a 30 ps setup margin in run 11 and
+  reached +13.7 ps, and extraction then read -25.4 ps on the event inputs,
+  39 ps below the estimate.
 - Flat timing reads port budgets from a mean clock arrival that includes
   the slices' registers, which arrive late of their target; the event inputs
   then miss by up to 45.6 ps there, where the top's own flow sees them met.
@@ -123,8 +141,10 @@ reach a size.
   block, and the slice ECO's corner setup (found by the duplicates scan of
   this change); they are to be shared once the stage has routed clean, since
   a change to them now would go untested.
-- `make signoff` rebuilds every level from a clean checkout in hours; it
-  has not been run from a clean checkout.
+- `make signoff` has not been run from a clean checkout. Run 11 rebuilt
+  both levels from an empty build folder with its make targets, stage by
+  stage: the slice to its sign-off in about 1 h 5 min and the top to its
+  routed database in about 3 h 10 min on twelve threads.
 
 ## Tools
 
