@@ -93,6 +93,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the chain-end flops are added in the layout, and scan_en also drives the clock gates' test enable"
 
+[[allow]]
+what   = "constant_output"
+names  = ["exc_data[3]"]
+reason = "exception codes run from 1 to 5, so bit 3 of the code field is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits select nothing"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
