@@ -62,13 +62,13 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | -25.4 ps setup (event inputs), +2.7 ps hold, extracted after routing; an ECO with timing repair reached +10.2 ps and +1.7 ps on its own estimate but did not route clean | 5e19848, top run 11, route stage; 295444d, ECO attempt 1 | open |
+| Top setup at SS, hold at FF | no violation | sign-off: setup func SS -17.0 ps (8 event-input endpoints of 12,008), hold func FF -2.3 ps and shift FF -3.4 ps (`ev_valid`, 2 endpoints); the flow's own extraction read -25.4 ps and +2.7 ps | 02a60cf, top run 11, first full sign-off run (GDS from the routed database) | open |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
-| SLVT share, top | at most 32% | 23.2% placed | 644d51b, top run 9 placement | met |
+| SLVT share, top | at most 32% | 20.0% on the final database | 02a60cf, top run 11, `make check-vt-top` on final.odb | met |
 | Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | shifted and checked through all 12 chains, 16,336 flops, on the netlist of the first ECO attempt's routed database | a70133b, `make check-scan-top` on top run 10's first ECO database | met on a routed, not final, netlist |
-| Top IR drop, static, TT | at most 2.0% | not run | | open |
-| Top DRC, LVS, full sign-off | pass | GDS built from the routed database with its 2 router markers; the full sign-off run had not finished when this table was written | 02a60cf, top run 11 | open |
+| Top IR drop, static, TT | at most 2.0% | VDD 12.7% (89.1 mV at slice 1), VSS 7.5% (52.7 mV at slice 3) | 02a60cf, top run 11, full sign-off run | open |
+| Top full sign-off | pass | first full run, on GDS from the routed database with its 2 router markers: failed structure (2 items, since listed, and a rerun of structure passed 7 of 7 at commit after 02a60cf), lvs (1,768 n-wells reach no tap), electrical (slew up to 357.6 ps against 320 ps, 52 pins at SS), slack (above), sdc (shift output budget of `pos_data`), ir; passed size, design, equiv, bench, coverage, placement, crossings, gatesim, rtl, mutants, grid, power, macros, parasitics, corners, clocks, constrained, exceptions; drc and routing had not finished when this table was written | 02a60cf, top run 11 | open |
 | Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs), then -14.3 ps (`scan_out[8]` alone) with the position outputs timed against the clock pin in shift as in func | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
