@@ -295,3 +295,59 @@ The shift constraints now time the position outputs against the clock pin,
 as func does (commit after 8d27e66). The shift FF session on the same
 database then read -14.3 ps over one endpoint, ``pos_data[84]`` to
 ``scan_out[8]``, in place of -192.0 ps over 162.
+
+6. First Full Sign-off Run of the Top
+=====================================
+
+``signoff run signoff/qar_top.toml -j 10 --record`` ran on the final
+database and GDS of run 11, built from the routed database with its two
+router markers (commit 02a60cf). It took 53 minutes, most of it in the DRC
+deck (224 of the die's 1,120 windows) and the routing check, and ended::
+
+  SIGNOFF FAIL qar_top (not signed off): 21 passed; failed: structure, routing, ir, drc, lvs, slack, electrical, sdc
+
+The checks that failed are listed below with their figures. Each stands in
+signoff/pending, except structure, whose three names are now listed with
+their reasons; a run of structure alone then passed 7 of 7.
+
+=========== =============================================================
+Check       Finding
+=========== =============================================================
+structure   ``exc_data[3]`` constant (codes run from 1 to 5), ``csr_addr[1:0]`` unread
+routing     the two M3 spacings to ``VSS`` via pads that the router left
+drc         65,277 V6 cuts closer than 45 nm, in the core grid's M2 to M7 stacks
+lvs         1,768 n-wells reach no tap, outside the spine
+ir          VDD 12.7% (89.1 mV), VSS 7.5% (52.7 mV), at the slices
+slack       setup func SS -17.0 ps (8 event inputs); hold FF -2.3 ps func, -3.4 ps shift
+electrical  slew over 320 ps on up to 52 pins, worst 364.3 ps at FF
+sdc         shift budget of the position outputs, read against the mean arrival
+=========== =============================================================
+
+The grid (7 of 7), power, clocks (16 of 16), crossings, equivalence, bench,
+coverage, mutants and gate-level simulation (24 of 24) passed, as did the
+levels check against the slice's passing run.
+
+The project's own checks on the same final netlist: ``make check-scan-top``
+passed (12 chains, 16,336 flops, 431 s), ``make check-scan-hop-top`` passed,
+``make check-vt-top`` read 20.0% SLVT, and ``make check-floorplan-top``
+passed. Flat timing, with route.spef, gave the figures below. The first
+pass read -700.1 ps at func SS on the scan hops from slice 3 to slice 4: the
+hop's net runs straight from one slice's output buffer to the next slice's
+hold buffer, so the func exception's two ``-through`` points are two
+hierarchical pins on one flat net, and OpenSTA did not apply it. The flat
+script now cuts the same hops from the slices' lockup latches through the
+next slice's ``scan_in``.
+
+========= ====== =========== =========== ==========
+Session   Check  Worst (ps)  TNS (ps)    Violators
+========= ====== =========== =========== ==========
+func SS   setup  -68.8       -1,815.0    75
+func FF   hold   -12.6       -12.6       1
+shift SS  setup  +514.1      0           0
+shift FF  hold   -13.9       -13.9       1
+========= ====== =========== =========== ==========
+
+The func SS misses are event inputs into ``ev_in_data``, whose budgets count
+from a flat mean arrival of 485.7 ps that includes the slices' registers,
+where the top's own mean is 436.2 ps. The hold misses are ``pos_data[84]``
+to ``scan_out[8]``, the end of chain 8.

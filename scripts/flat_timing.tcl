@@ -372,14 +372,21 @@ if {[catch {
   # Constraints
   # ----------------------------------------------------------------------------
 
-  # The func constraints cut the scan hops between slices with -to on the
-  # slices' scan_in pins, which are hierarchical here and no endpoint.
-  # OpenSTA then drops the whole exception, so the hops are timed, which is
-  # the pessimistic side. The dropped pins are counted.
+  # The scan hop exception of the func constraints is read as written; the
+  # allowed message is from an earlier form of it.
   set hop_endpoint {^Warning 1551: \S+ line \d+, 'g_slice\[\d+\]\.u_slice/scan_in\[\d+\]' is not a valid endpoint\.$}
   set ::clock_tree_built 1
   quietly "read_sdc $sdc" [list $hop_endpoint] {read_sdc $sdc}
   set dropped [llength $::allowed_messages]
+
+  # The func exception passes -through the slices' scan_out and then their
+  # scan_in pins. Flat, both are hierarchical pins on one net wherever no top
+  # buffer splits the hop, and OpenSTA then never passes the second point,
+  # so the hops stay timed. They are cut here by the same reason, from the
+  # slices' lockup latches through the next slice's scan_in.
+  if {$mode eq "func"} {
+    set_false_path -from [get_cells {g_slice*/scan_lockup_*}] -through [get_pins {g_slice*/scan_in*}]
+  }
   set_propagated_clock [all_clocks]
 
   # With SE held at 1 this OpenSTA drops the kit ICG's rising clock arc, and

@@ -38,7 +38,9 @@ markers after its first pass (runs/qar_top_route.rst, sections 4.4 and
 4.5). The top's final database and GDS were therefore built from the routed
 database with its two markers in place (`make top-final
 TOP_FINAL_SOURCE=route`, commit 02a60cf), for a first full sign-off run of
-the top that shows its misses. The design as a whole is not signed off. Flat timing ran once, on an earlier routed top
+the top. That run gave SIGNOFF FAIL with 21 checks passed and 8 failed
+(runs/qar_top_signoff.txt); every miss stands in signoff/pending with its
+figure. The design as a whole is not signed off. Flat timing ran once, on an earlier routed top
 database, for development (section 5 of the same record).
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
@@ -66,10 +68,10 @@ records are under runs/.
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
 | Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
 | SLVT share, top | at most 32% | 20.0% on the final database | 02a60cf, top run 11, `make check-vt-top` on final.odb | met |
-| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | shifted and checked through all 12 chains, 16,336 flops, on the netlist of the first ECO attempt's routed database | a70133b, `make check-scan-top` on top run 10's first ECO database | met on a routed, not final, netlist |
+| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | 12 chains, 16,336 flops, shifted and checked on the final netlist | 02a60cf, top run 11, `make check-scan-top` on final.v (431 s) | met |
 | Top IR drop, static, TT | at most 2.0% | VDD 12.7% (89.1 mV at slice 1), VSS 7.5% (52.7 mV at slice 3) | 02a60cf, top run 11, full sign-off run | open |
-| Top full sign-off | pass | first full run, on GDS from the routed database with its 2 router markers: failed structure (2 items, since listed, and a rerun of structure passed 7 of 7 at commit after 02a60cf), lvs (1,768 n-wells reach no tap), electrical (slew up to 357.6 ps against 320 ps, 52 pins at SS), slack (above), sdc (shift output budget of `pos_data`), ir; passed size, design, equiv, bench, coverage, placement, crossings, gatesim, rtl, mutants, grid, power, macros, parasitics, corners, clocks, constrained, exceptions; drc and routing had not finished when this table was written | 02a60cf, top run 11 | open |
-| Flat timing, both levels, SS and FF | no violation | development run on the first ECO attempt's database: func SS -686.5 ps (scan hops whose exception does not take effect flat; inputs down to -45.6 ps), func FF -12.0 ps, shift SS +507.5 ps, shift FF -192.0 ps (position outputs), then -14.3 ps (`scan_out[8]` alone) with the position outputs timed against the clock pin in shift as in func | 68f102d, `make flat-timing` on top run 10's first ECO database | open |
+| Top full sign-off | pass | SIGNOFF FAIL, first full run, on GDS from the routed database with its 2 router markers: 21 checks passed; failed structure (2 names, since listed with reasons, and structure alone then passed 7 of 7), routing (the 2 markers), drc (65,277 V6 cut spacings in the grid's via stacks, in 224 of 1,120 windows), lvs (1,768 n-wells reach no tap), ir, slack, electrical (slew up to 364.3 ps against 320 ps), sdc (shift output budget of `pos_data`) | 02a60cf, top run 11, runs/qar_top_signoff.txt | open |
+| Flat timing, both levels, SS and FF | no violation | func SS -68.8 ps (75 event inputs, budgeted from a flat mean arrival), func FF -12.6 ps and shift FF -13.9 ps (`pos_data[84]` to `scan_out[8]`), shift SS +514.1 ps | flat timing at the commit after 02a60cf, on top run 11's final netlist and route.spef | open |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
 
@@ -123,12 +125,17 @@ reach a size.
   39 ps below the estimate.
 - Flat timing reads port budgets from a mean clock arrival that includes
   the slices' registers, which arrive late of their target; the event inputs
-  then miss by up to 45.6 ps there, where the top's own flow sees them met.
-  The func exception for the scan hops does not take effect on the flat
-  netlist's hierarchical pins. Chain 8 ends on a position flop on the short
-  clock branch, and scan_out[8] missed hold by 12.0 ps in flat timing. The
-  shift constraints budget the position outputs from the mean arrival, where
-  func times them against the clock pin.
+  then miss by up to 68.8 ps there (run 11). Chain 8 ends on a position flop
+  on the short clock branch, and `scan_out[8]` misses hold by 12.6 ps in
+  flat timing. The func exception for the scan hops names two hierarchical
+  pins that lie on one flat net, which OpenSTA did not apply; flat timing
+  now cuts the same hops from the slices' lockup latches through the next
+  slice's `scan_in`, with that reason.
+- The top's first full sign-off run (run 11) found the core grid's M2 to M7
+  via stacks without a cut pitch (65,277 V6 spacings), n-wells outside the
+  spine with no tap (1,768), and static drop of 12.7% on VDD and 7.5% on
+  VSS at the slices, against 0.51% for the slice alone. None of these has
+  been analysed or changed yet, and each needs the top's flow run again.
 - The func false path on the scan hops between slices lies inside one
   clock. `make check-scan-hop-slice` proves it on the slice netlist: with
   `scan_en` at 0, no scan input reaches a state element or an output
