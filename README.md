@@ -174,6 +174,9 @@ slice and twelve for the top.
 | `make slice-final slice-views-route` | slice clock tree, routing, ECO, fill, GDS and timing views |
 | `make slice-handoff` | the slice's hand-off views in one folder |
 | `make top-final` | top synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO and GDS |
+| `make top-final TOP_FINAL_SOURCE=route` | the top's final database and GDS from the routed database, with its router markers listed (run 11's sign-off run) |
+| `make top-eco TOP_ECO_REPAIR=0` | the ECO stage on the router's markers alone, without timing repair |
+| `make top-final-picture` | the routed top's layout picture |
 | `make feed-points` | IR feed points of both levels, from the top's grid |
 | `make check-floorplan-slice check-vt-slice` | floorplan, scan and SLVT targets |
 | `make check-scan-slice check-scan-top` | scan shift simulation through every chain |
