@@ -59,10 +59,11 @@ set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
-# Position updates are timed against the clock pin, as in func, since their
-# flops hang on the short branch from the pin.
-set_output_delay -clock clk -max 5000 [get_ports {pos_valid pos_data[*]}]
-set_output_delay -clock clk -min 0    [get_ports {pos_valid pos_data[*]}]
+# Position updates are held low while scan_en is high (the RTL gates them),
+# so in this mode they carry no path and take the same budget as the other
+# ports, from the mean register clock.
+set_output_delay {*}$core -max 5000 [get_ports {pos_valid pos_data[*]}]
+set_output_delay {*}$core -min 0    [get_ports {pos_valid pos_data[*]}]
 
 # ----------------------------------------------------------------------------
 # cfg_clk: register port and chain 11

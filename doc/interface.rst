@@ -40,6 +40,8 @@ scan_out       out   12     both    scan chain outputs
 
 In the RTL ``scan_out`` is driven low and ``scan_in`` is not read. Chains are
 stitched in the layout. ``scan_en`` is held low in functional operation.
+While ``scan_en`` is high, ``pos_valid`` and ``pos_data`` are held low, so
+that the receiver takes no update from the shifting chains.
 
 2. Exchange Event
 =================

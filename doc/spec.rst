@@ -442,7 +442,10 @@ Chain k of slice i feeds chain k of slice i + 1, so chains 0 to 7 of the top
 run through every slice, and they end in a rising-edge flip-flop of the top
 before ``scan_out``. Chains 8 to 11 hold the top's own flip-flops, chain 11
 the ``cfg_clk`` flip-flops alone. Clock gates (``qar_clock_gate``) take
-``scan_en`` as their test enable.
+``scan_en`` as their test enable. While ``scan_en`` is high, ``pos_valid``
+and ``pos_data`` are held low, so that the receiver takes no update from the
+shifting chains, and the position outputs take the shift budget from the
+mean register clock, as every other port does.
 
 10. Implementation Targets
 ==========================

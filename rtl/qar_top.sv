@@ -345,8 +345,12 @@ module qar_top #(
     end
   end
 
-  assign pos_valid = pos_out_valid;
-  assign pos_data  = pos_out_data;
+  // Scan shift holds the position outputs low, so that the receiver takes
+  // no update from the shifting chains. In shift mode the outputs are then
+  // constant, and their budget counts from the mean register clock as the
+  // other ports' do, while the func budget stays on the clock pin.
+  assign pos_valid = pos_out_valid & ~scan_en;
+  assign pos_data  = pos_out_data & {160{~scan_en}};
 
   // Repeated once on the way east, as the counters are two cycles of wire
   // away from the west edge

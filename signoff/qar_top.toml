@@ -41,7 +41,7 @@ input_ns  = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 
 [[timing.offset]]
-name   = ["pos_valid*", "pos_data*"]
+name   = ["pos_out_valid*", "pos_out_data*"]
 reason = "pos_* are timed against the clock pin, so the pos_out flops hang on a short clock branch near the pin, outside the window around the mean register arrival"
 
 # ----------------------------------------------------------------------------

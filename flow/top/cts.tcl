@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Top clock trees, position branch and timing repair
+# Top clock trees, slice branches and two-corner repair
 # ============================================================================
 
 set out $::env(TOP_OUT)
@@ -44,7 +44,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set clock [[$block findBTerm clk] getNet]
 set position_flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
+  if {![regexp {^pos_(out_)?(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
     continue
   }
   set pin [$inst findITerm CLK]
@@ -160,7 +160,7 @@ set total 0.0
 set count 0
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   set name [get_full_name $pin]
-  if {![string match */CLK $name] || [regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} $name]} {
+  if {![string match */CLK $name] || [regexp {^pos_(out_)?(valid|data\\?\[[0-9]+\\?\])\$} $name]} {
     continue
   }
   set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -187,17 +187,34 @@ foreach inst [$block getInsts] {
   set arrival [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
   lappend candidates [list [$output getNet] $arrival {*}[$inst getLocation]]
 }
-foreach pin $slice_pins {
+
+# A feed longer than 150 um takes a second BUFx12f at its middle. Run 12b's
+# sign-off read 332 to 344 ps of slew at SS, against the 320 ps limit, at
+# the end of 280 um of unbuffered feed to the branch buffers of slices 4
+# and 0.
+set feed_limit 150.0
+
+proc slice_distance {candidate pin} {
   lassign [$pin getAvgXY] found pin_x pin_y
+  lassign $candidate net arrival x y
+  return [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
+}
+
+# The nearest candidate to the target, with correction added to the
+# estimate of every feed that takes a repeater
+proc slice_choose {pin correction} {
   set best ""
   set best_error ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+  foreach candidate $::candidates {
+    set distance [slice_distance $candidate $pin]
     if {$distance > 300} {
       continue
     }
-    set error [expr {abs($arrival + 30.0 + 0.1 * $distance - $slice_target)}]
+    set estimate [expr {[lindex $candidate 1] + 30.0 + 0.1 * $distance}]
+    if {$distance > $::feed_limit} {
+      set estimate [expr {$estimate + $correction}]
+    }
+    set error [expr {abs($estimate - $::slice_target)}]
     if {$best_error eq "" || $error < $best_error} {
       set best $candidate
       set best_error $error
@@ -206,22 +223,94 @@ foreach pin $slice_pins {
   if {$best eq ""} {
     error "cts: no tree net within 300 um of [[$pin getInst] getName]"
   }
-  set slice [[$pin getInst] getName]
-  regsub -all {[^A-Za-z0-9]+} $slice _ suffix
-  set buffer [odb::dbInst_create $block $slice_master clkbuf_slice_$suffix]
-  set branch [odb::dbNet_create $block clknet_slice_$suffix]
+  return $best
+}
+
+proc slice_suffix {pin} {
+  regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ suffix
+  return $suffix
+}
+
+proc slice_place {inst x y} {
+  set core [$::block getCoreArea]
+  $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - 10 * $::dbu))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - 10 * $::dbu))}]
+  $inst setPlacementStatus PLACED
+}
+
+proc slice_hook {pin candidate} {
+  set suffix [slice_suffix $pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign $candidate net arrival x y
+  set buffer [odb::dbInst_create $::block $::slice_master clkbuf_slice_$suffix]
+  set branch [odb::dbNet_create $::block clknet_slice_$suffix]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {max([$core xMin], min($pin_x, [$core xMax] - 10 * $dbu))}] \
-    [expr {max([$core yMin], min($pin_y, [$core yMax] - 10 * $dbu))}]
-  $buffer setPlacementStatus PLACED
+  slice_place $buffer $pin_x $pin_y
+  if {[slice_distance $candidate $pin] <= $::feed_limit} {
+    [$buffer findITerm A] connect $net
+    return
+  }
+  set repeater [odb::dbInst_create $::block $::slice_master clkbuf_slice_${suffix}_feed]
+  set feed [odb::dbNet_create $::block clknet_slice_${suffix}_feed]
+  $feed setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+  slice_place $repeater [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+}
+
+proc slice_unhook {pin} {
+  set suffix [slice_suffix $pin]
+  foreach name [list clkbuf_slice_${suffix}_feed clkbuf_slice_$suffix] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set chosen [dict create]
+foreach pin $slice_pins {
+  set candidate [slice_choose $pin 0.0]
+  slice_hook $pin $candidate
+  dict set chosen $pin $candidate
 }
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack -max
+
+# The estimate above takes no account of the repeater. Each repeated feed
+# is chosen again once, with the estimate corrected by what its first
+# choice measured.
+set rehooked 0
+foreach pin $slice_pins {
+  set candidate [dict get $chosen $pin]
+  set distance [slice_distance $candidate $pin]
+  if {$distance <= $feed_limit} {
+    continue
+  }
+  set measured [get_property [sta::find_pin "[[$pin getInst] getName]/clk"] arrival_max_rise]
+  set correction [expr {$measured - ([lindex $candidate 1] + 30.0 + 0.1 * $distance)}]
+  set better [slice_choose $pin $correction]
+  puts [format "%-22s feed %.0f um, arrival %.1f ps, correction %.1f ps" \
+    [[$pin getInst] getName] $distance $measured $correction]
+  if {[lindex $better 0] eq [lindex $candidate 0]} {
+    continue
+  }
+  slice_unhook $pin
+  slice_hook $pin $better
+  incr rehooked
+}
+if {$rehooked > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
 
 foreach pin $slice_pins {
   set name [[$pin getInst] getName]

@@ -56,7 +56,7 @@ if {[llength $core_flops] + [llength $cfg_flops] != $scan_total} {
 set position_flops {}
 set other_flops {}
 foreach inst $core_flops {
-  if {[regexp {^pos_(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
+  if {[regexp {^pos_(out_)?(valid|data\\?\[[0-9]+\\?\])\$} [$inst getName]]} {
     lappend position_flops $inst
   } else {
     lappend other_flops $inst

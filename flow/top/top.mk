@@ -89,7 +89,8 @@ $(TOP_OUT)/hash/place: FORCE | $(TOP_OUT)/pdn.odb
 
 $(TOP_OUT)/hash/cts: FORCE | $(TOP_OUT)/place.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/place.odb $(TOP_SDC) $(TOP_SLICE_LIB) \
-	  $(TOP_SLICE_FF_LIB) flow/top/cts.tcl flow/top/hold_cells.tcl
+	  $(TOP_SLICE_FF_LIB) flow/top/cts.tcl flow/top/cts_check.tcl \
+	  flow/top/hold_cells.tcl
 
 $(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl flow/top/hold_cells.tcl
@@ -144,8 +145,11 @@ $(TOP_OUT)/pdn.odb: $(TOP_OUT)/hash/pdn
 $(TOP_OUT)/place.odb: $(TOP_OUT)/hash/place
 	$(call top_openroad,place)
 
+# The tree and its repair, then a setup report at SS alone, as sign-off
+# loads it
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
 	$(call top_openroad,cts)
+	$(call top_openroad,cts_check)
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
 	$(call top_openroad,route)
