@@ -17,6 +17,10 @@ module qar_tb;
   localparam longint EDGE_LIMIT      = 40000;
   localparam longint LONG_EDGE_LIMIT = 280000;
   localparam int     HOST_TIMEOUT    = 80;
+  localparam longint SCAN_RAISE_PS   = 60;
+  localparam longint SCAN_SETTLE_PS  = 60;
+  localparam int     SCAN_DENSE      = 32;
+  localparam int     SCAN_EVERY      = 16;
 
   // ==========================================================================
   // Ports
@@ -150,6 +154,12 @@ module qar_tb;
   logic [31:0]   csr_result;
   int            cfg_reset_edges;
   bit            cfg_reset_acted;
+
+  int            scan_checks;
+  int            scan_skips;
+  int            scan_errors;
+  int            scan_updates;
+  int            scan_wait;
 
   // ==========================================================================
   // Failure
@@ -295,6 +305,91 @@ module qar_tb;
 
     edge_count++;
     if (edge_count > (long_run ? LONG_EDGE_LIMIT : EDGE_LIMIT)) fail("watchdog: edge limit reached");
+  end
+
+  // ==========================================================================
+  // Scan enable pulses
+  // ==========================================================================
+
+  // scan_en is also the shift enable of every chain flop and the test enable
+  // of every clock gate, so a pulse stays inside the low phase of clk and
+  // clear of every cfg_clk edge by one settle time. The settle times leave
+  // room for the delays of a gate-level netlist.
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  // Edges of cfg_clk, from its generator: the first at CFG_PHASE_PS, then
+  // one every CFG_HALF_PS
+  function automatic bit cfg_edge_within(longint from_ps, longint to_ps);
+    longint next_ps;
+    if (from_ps <= CFG_PHASE_PS) next_ps = CFG_PHASE_PS;
+    else next_ps = CFG_PHASE_PS + (from_ps - CFG_PHASE_PS + CFG_HALF_PS - 1) / CFG_HALF_PS * CFG_HALF_PS;
+    return next_ps <= to_ps;
+  endfunction
+
+  // The first SCAN_DENSE updates are each pulsed, then every SCAN_EVERY-th,
+  // so that the short runs get a few dozen checks too. A skipped pulse moves
+  // to the next update.
+  always @(negedge clk) begin : scan_pulse
+    bit           updated;
+    longint       start_ps;
+    logic         held_valid;
+    logic [159:0] held_data;
+    string        error;
+
+    // Past the core driver's sample
+    #(SCAN_RAISE_PS * 1ps);
+    updated = seen_updates.size() != scan_updates;
+    if (updated) begin
+      scan_updates = seen_updates.size();
+      scan_wait++;
+    end
+
+    if (updated && scan_wait >= (scan_checks < SCAN_DENSE ? 1 : SCAN_EVERY)) begin
+      start_ps = now_ps();
+      if (SCAN_RAISE_PS + 3 * SCAN_SETTLE_PS > clk_low_ps
+          || cfg_edge_within(start_ps - SCAN_SETTLE_PS, start_ps + 2 * SCAN_SETTLE_PS)) begin
+        scan_skips++;
+      end else begin
+        held_valid = pos_valid;
+        held_data  = pos_data;
+        error      = "";
+
+        // Outputs held low
+        scan_en = 1'b1;
+        #(SCAN_SETTLE_PS * 1ps);
+        if (pos_valid !== 1'b0 || pos_data !== '0)
+          error = $sformatf("pos_valid=%b pos_data=%h with scan_en high, expected 0", pos_valid, pos_data);
+
+        // Update back
+        scan_en = 1'b0;
+        #(SCAN_SETTLE_PS * 1ps);
+        if (pos_valid !== held_valid || pos_data !== held_data)
+          error = {error, error != "" ? "; " : "",
+                   $sformatf("pos_valid=%b pos_data=%h after scan_en fell, was %b %h",
+                             pos_valid, pos_data, held_valid, held_data)};
+
+        scan_checks++;
+        scan_wait = 0;
+        if (error != "") begin
+          scan_errors++;
+          fail($sformatf("scan_en pulse %0d: %s", scan_checks, error));
+        end
+      end
+    end
+  end
+
+  // No clock edge may see scan_en high
+  always @(posedge clk) begin : scan_clk_guard
+    if (scan_en === 1'b1) fail("scan_en high at a rising edge of clk");
+  end
+
+  // Both edges are named, as Verilator takes a bare @(cfg_clk) for
+  // combinational logic on what the block reads.
+  always @(posedge cfg_clk or negedge cfg_clk) begin : scan_cfg_guard
+    if (scan_en === 1'b1) fail("scan_en high at an edge of cfg_clk");
   end
 
   // ==========================================================================
@@ -2162,6 +2257,11 @@ module qar_tb;
     csr_result        = 32'd0;
     cfg_reset_edges   = 0;
     cfg_reset_acted   = 1'b0;
+    scan_checks       = 0;
+    scan_skips        = 0;
+    scan_errors       = 0;
+    scan_updates      = 0;
+    scan_wait         = 0;
     host_access       = '{write: 1'b0, address: 16'd0, data: 32'd0, hold: 0, cfg_reset_after: -1};
 
     rst_n     = 1'b0;
@@ -2220,12 +2320,15 @@ module qar_tb;
     read_every_register();
     csr_read(16'h000C, data);
     if (data[20:16] != 5'd0) fail("STATUS shows records queued at the end");
+    if (seen_updates.size() != 0 && scan_checks == 0) fail("updates were seen but no scan_en pulse was checked");
 
     $display("checked %0d updates, %0d exception records, %0d reads over %0d cycles",
              seen_updates.size(), seen_records.size(), reads_checked, edge_count);
     $display("leg_ready low against an offer %0d cycles, exc_ready low against a record %0d cycles, at most %0d hypotheses",
              leg_stall_edges, exc_stall_edges, board.most_hypotheses);
     $display("%0d core resets after the first, %0d of them with a record on exc_data", core_resets, record_resets);
+    $display("scan_en pulses: %0d checked, %0d skipped, %0d errors",
+             scan_checks, scan_skips, scan_errors);
     $display("BENCH PASS");
     $finish;
   end
