@@ -715,3 +715,68 @@ inputs into ``ev_in_data``, whose budget follows the reference register
 that the stage chooses with SS and FF loaded together (section 8), so the
 next run should take the repeaters together with a hold repair that times
 FF in a session of its own. No route has been run with the repeaters.
+
+11. Run 13: Slice Feed Repeaters and Quiet Position Outputs
+===========================================================
+
+Top run 13 started from an empty build folder at twelve threads, after
+slice run 14, which repeated the slice's signed-off figures (+49.4 ps,
+10,545 cells, 18.2% SLVT, no router marker) in 24 minutes and passed
+sign-off again (runs/qar_slice_signoff.txt).
+
+11.1 Changes
+------------
+
+- The position outputs are held low while ``scan_en`` is high (commit
+  bd58914). In shift mode they are then constant, and their budget counts
+  from the mean register clock as every other port's does, which the sdc
+  check asks for. Synthesis maps each bit to a NOR2 of the flop's QN and
+  ``scan_en``, and the flops are now named ``pos_out_valid`` and
+  ``pos_out_data``, so the timing offset and the tree stage name them so.
+- A slice clock feed longer than 150 um takes a BUFx12f repeater at its
+  middle. The feed of each repeated slice is then chosen once more, with
+  the estimate corrected by what the first choice measured.
+- A session with SS alone reports setup after the tree stage
+  (``cts_check_summary.rpt``), as sign-off loads the corner.
+
+11.2 Tree stage
+---------------
+
+The first choice put repeaters on the feeds of slices 0, 3, 4 and 7 (211
+to 243 um). Each arrived 26 to 103 ps later than the estimate, which
+counts 0.1 ps a micron and no repeater, so the second choice moved slices 0
+and 3 to nets within 150 um and kept repeaters on slices 4 and 7 only::
+
+  g_slice\[0\].u_slice   feed 239 um, arrival 397.1 ps, correction 102.6 ps
+  g_slice\[4\].u_slice   feed 211 um, arrival 365.0 ps, correction 72.9 ps
+
+At the placement estimate (SS) the slices' clock pins arrive 302.5 to
+365.0 ps, against a target of 292.6 ps (run 12b: up to 427.2 ps), and no
+input of a slice branch buffer or repeater sees more than 111.9 ps of slew
+(run 12b: 368.5 ps). After the repair:
+
+============================== ================ ================
+Figure                         Run 12b          Run 13
+============================== ================ ================
+Placement, setup at SS         -33.4 ps         +6.6 ps
+Tree, setup at SS (SS and FF)  -32.4 ps         -28.0 ps
+Tree, hold at FF (SS and FF)   +14.9 ps         +14.9 ps
+Tree, setup at SS alone        not run          -59.2 ps
+Worst branch input slew, SS    368.5 ps         111.9 ps
+============================== ================ ================
+
+With SS alone the worst paths are event inputs into ``ev_in_data``
+(-45.1 to -59.2 ps), each through three HB4xp67 hold cells.
+
+11.3 Probe: hold repair at FF alone
+-----------------------------------
+
+One tree stage kept the budgeted data inputs (``ev_*``, ``leg_valid``,
+``leg_data``, ``exc_ready``: 454 nets) out of the two-corner hold repair
+and repaired hold in a second session with FF alone, at a 25 ps margin.
+That session read -85.1 ps before its repair, where the two-corner session
+had read -82.0 ps on the same paths, so at the placement estimate the two
+views agree. It inserted 3,172 hold buffers, four HB4xp67 on each event
+input, and setup with SS alone fell to -193.2 ps (total -12,346.6 ps).
+The change was taken out before the route, and the two-corner repair
+stands as in run 12b.

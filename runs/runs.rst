@@ -32,6 +32,7 @@ slice 10       0fb8402  routed       +41.7           0        +10.7     0       
 slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0                 0   1,524
 slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0   1,524
 slice 13       5e19848  ECO, routed  +49.4           0        +5.8      0                 0   1,524
+slice 14       bd58914  ECO, routed  +49.4           0        +5.8      0                 0   1,524
 top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
 top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
 top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
@@ -56,6 +57,8 @@ top   12b      c4fce61  GRT repair   -8.5 (log)      n/a      -0.3      0       
 top   12b      c4fce61  routed       -4.4            -7.8     +0.3      0                 1   n/a
 top   12b      c4fce61  sign-off     -4.4            -17.4    +4.2      n/a               1   4,480
 top   12b      b4eaec3  ECO          +2.8            0        +4.2      n/a               0   4,480
+top   13       bd58914  placement    +6.6            0        n/a       0                 n/a 3,937
+top   13       bd58914  clock tree   -28.0           -214.4   +14.9     n/a               n/a n/a
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
