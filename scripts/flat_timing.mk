@@ -9,11 +9,12 @@ BUILD ?= build
 FLAT_OUT           ?= $(BUILD)/flat_timing
 
 # The slice's final netlist is written after its electrical ECO, so the
-# matching parasitics are the ECO's and not the router's.
+# matching parasitics are the ECO's and not the router's. The top's ECO
+# stage changes no wire, so its parasitics are the router's.
 FLAT_SLICE_NETLIST ?= $(BUILD)/qar_slice/final.v
 FLAT_SLICE_SPEF    ?= $(BUILD)/qar_slice/eco.spef
 FLAT_TOP_NETLIST   ?= $(BUILD)/qar_top/final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/qar_top/eco.spef
+FLAT_TOP_SPEF      ?= $(BUILD)/qar_top/route.spef
 FLAT_CONSTRAINTS   ?= constraints
 FLAT_LIB_DIR       ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_SLICES        ?= 8

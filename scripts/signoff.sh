@@ -42,8 +42,8 @@ step top_layout     make top-final THREADS="$threads"
 # ----------------------------------------------------------------------------
 
 # The top's levels check reads the slice's run from its default folder
-step slice_signoff  signoff run signoff/qar_slice.toml
-step top_signoff    signoff run signoff/qar_top.toml
+step slice_signoff  signoff run signoff/qar_slice.toml -j "$threads" --record
+step top_signoff    signoff run signoff/qar_top.toml -j "$threads" --record
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -55,8 +55,11 @@ step scan_top       make check-scan-top
 step scan_hop       make check-scan-hop-slice check-scan-hop-top
 step xcheck         make check-xcheck
 step latency        make check-latency
-step floorplan      make check-floorplan-slice check-floorplan-top
-step vt_share       make check-vt-slice check-vt-top
+# The floorplan and threshold voltage checks read the final databases here,
+# where CI reads the placed ones
+finals="CHECK_SLICE_DB=build/qar_slice/final.odb CHECK_TOP_DB=build/qar_top/final.odb"
+step floorplan      make check-floorplan-slice check-floorplan-top $finals
+step vt_share       make check-vt-slice check-vt-top $finals
 step feed_points    make feed-points
 step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad
 step record_c7      bash scripts/test_record_case.sh c7
