@@ -780,3 +780,48 @@ views agree. It inserted 3,172 hold buffers, four HB4xp67 on each event
 input, and setup with SS alone fell to -193.2 ps (total -12,346.6 ps).
 The change was taken out before the route, and the two-corner repair
 stands as in run 12b.
+
+11.4 Route
+----------
+
+The global route had no overflow (13.8% of the resources in use) and read
+-28.8 ps of setup at SS and -4.7 ps of hold at FF. Its repair reached
++23.5 ps of setup and left -7.9 ps of hold on ``ev_in_data[52]``, which the
+30 ps setup margin kept from more hold cells. The router started at 20:35
+and ended its 30 passes at 22:03 (1 h 33 min, against 3 h 14 min in run
+12b), at 38.7 GB by its own count and 39.5 GB of the machine in use,
+sampled every 30 s. Its passes ended with::
+
+  15127 3663 3242 290 57 42 40 39 39 8 7 7 3 3 3 3 3 2 1 1 ... 1
+
+The one marker is again an M3 spacing between a signal (``net6797``) and
+a ``VSS`` via pad of the grid, at (272.52, 117.47) um. After extraction,
+with SS and FF loaded together, the stage read +13.0 ps of setup at SS and
++3.9 ps of hold at FF.
+
+11.5 ECO stage and final database
+---------------------------------
+
+The ECO stage removed the grid's stack at the marker (12 shapes), found no
+pin over its slew limit, and made 137 swaps from L to SL on 33 setup
+endpoints: 79 HB4xp67 hold cells, 29 capture flops and 29 input buffers,
+all on event inputs. With SS alone it read -14.9 ps before and +13.0 ps
+after. With FF alone hold read +5.3 ps in both modes, and no swap was
+stepped back. ``eco_summary.rpt``::
+
+  setup_ss_before_ps     -14.9
+  grid_shapes_removed    12
+  setup_endpoints_seen   33
+  setup_unmet            0
+  slew_unmet             0
+  swaps                  137
+  setup_ss_after_ps      13.0
+  hold_ff_after_ps       5.3
+
+``signoff run signoff/qar_top.toml --only sdc,electrical,slack,routing
+-j 12`` on the final database (commit bd58914 with the records after it)
+passed slack (36 of 36: setup +13.0 ps at func SS, hold +5.3 ps at func
+FF and +4.9 ps at shift FF) and routing (6 of 6). electrical and sdc
+failed only on their pending rows, since nothing now fails under them, so
+the rows for the clock branch slews and the shift budget of ``pos_*`` are
+removed.

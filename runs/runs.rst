@@ -59,6 +59,9 @@ top   12b      c4fce61  sign-off     -4.4            -17.4    +4.2      n/a     
 top   12b      b4eaec3  ECO          +2.8            0        +4.2      n/a               0   4,480
 top   13       bd58914  placement    +6.6            0        n/a       0                 n/a 3,937
 top   13       bd58914  clock tree   -28.0           -214.4   +14.9     n/a               n/a n/a
+top   13       bd58914  GRT repair   +23.5           n/a      -7.9      0                 n/a n/a
+top   13       bd58914  routed       +13.0           0        +3.9      0                 1   n/a
+top   13       bd58914  ECO          +13.0           0        +5.3      n/a               0   n/a
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,

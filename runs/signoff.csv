@@ -8,23 +8,23 @@ qar_slice,excepted_endpoints,0
 qar_slice,exceptions,2
 qar_slice,hold_slack_ns,0.005803
 qar_slice,period_ns,1.111
-qar_slice,power_mw,53.9907
+qar_slice,power_mw,54.1215
 qar_slice,setup_slack_ns,0.049376
 qar_slice,synth_cells,9212
 qar_slice,timed_endpoints,7222
 qar_slice,wire_length_um,78990.5
 qar_top,bench_events_per_cycle,1
 qar_top,bench_legs_per_cycle,1
-qar_top,cell_area_um2,4479.85
+qar_top,cell_area_um2,4521.78
 qar_top,core_area_um2,106417
 qar_top,die_area_um2,106716
 qar_top,excepted_endpoints,1500
 qar_top,exceptions,15
-qar_top,hold_slack_ns,0.004182
+qar_top,hold_slack_ns,0.004869
 qar_top,max_delays_ns,1.111
 qar_top,period_ns,1.111
-qar_top,power_mw,440.568
-qar_top,setup_slack_ns,0.002788
-qar_top,synth_cells,23938
-qar_top,timed_endpoints,24626
-qar_top,wire_length_um,487568
+qar_top,power_mw,442.164
+qar_top,setup_slack_ns,0.01296
+qar_top,synth_cells,24008
+qar_top,timed_endpoints,24465
+qar_top,wire_length_um,495249

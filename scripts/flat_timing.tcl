@@ -62,6 +62,49 @@ proc quietly {step allowed body} {
   return $result
 }
 
+# The input pin of the cell that gates a position output with scan_en, found
+# back from the port through buffers, with the value that holds the output
+# low. An input that leads back through buffers and inverters to the
+# scan_en port is the gate's.
+proc position_gate {port} {
+  set pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==output"]
+  while {1} {
+    if {[llength $pin] != 1} {
+      stop "no single driver on the way back from [get_full_name $port]"
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]] -filter "direction==output"]
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+    set inverted 0
+    set net [get_nets -of_objects $input]
+    while {1} {
+      set source [get_ports -quiet -of_objects $net -filter "direction==input"]
+      if {$source ne ""} {
+        if {[get_full_name $source] eq "scan_en"} {
+          return [list $input [expr {$inverted ? 0 : 1}]]
+        }
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {[string match INV* $master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match BUF* $master]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
+    }
+  }
+  stop "no scan_en gate on the way back from [get_full_name $port]"
+}
+
 proc note {channel label value} {
   set text [format "%-36s %s" $label $value]
   puts $text
@@ -393,8 +436,19 @@ if {[catch {
   # every register behind a clock gate would have no clock in shift mode.
   # Shift is therefore timed with scan_en free, which checks the D and the
   # SI paths of every scan flop and lets the gates pass the clock.
+  # The position outputs are held low while scan_en is high, so their gates
+  # take scan_en's shift value on their own pins.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    set gated 0
+    foreach port [get_ports {pos_valid pos_data[*]}] {
+      lassign [position_gate $port] gate_pin value
+      set_case_analysis $value $gate_pin
+      incr gated
+    }
+    if {$gated != 161} {
+      stop "$gated position outputs gated, expected 161"
+    }
   }
 
   # The top's constraints see the slices as blocks and carry no derate for
