@@ -825,3 +825,59 @@ FF and +4.9 ps at shift FF) and routing (6 of 6). electrical and sdc
 failed only on their pending rows, since nothing now fails under them, so
 the rows for the clock branch slews and the shift budget of ``pos_*`` are
 removed.
+
+12. Sign-off of Run 13 and make signoff
+=======================================
+
+``make signoff THREADS=12`` ran at commit e5a1560. Its layout steps found
+every stage up to date, since this session had built both levels from an
+empty build folder with the same targets. ``runs/make_signoff.txt`` holds
+its summary::
+
+  slice_signoff    pass     280 s
+     slice_signoff: SIGNOFF PASS qar_slice: 27 passed; ...
+  top_signoff      pass    1370 s
+     top_signoff: SIGNOFF PASS qar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  flat_timing      FAIL     289 s  build/signoff_all/flat_timing.log
+  record_c7        FAIL      25 s  build/signoff_all/record_c7.log
+  13 passed, 2 failed
+
+The table compares the top's sign-off with run 12b's after its ECO stage
+(runs/qar_top_signoff_run13.txt).
+
+=============== =============================== ===============================
+Figure          Run 12b, ECO database           Run 13, ECO database
+=============== =============================== ===============================
+Verdict         SIGNOFF OPEN, 27 passed         SIGNOFF PASS, 29 passed
+Setup, func SS  +2.8 ps                         +13.0 ps
+Hold            +4.2 ps (FF)                    +4.9 ps (shift FF), +5.3 (func)
+Worst slew, SS  343.7 ps (limit 320)            292.4 ps (``place5446/A``)
+Shift budget    ``pos_*`` from the clock pin    every port from the mean
+IR drop         0.74%                           0.95% (VSS), 0.53% (VDD)
+Clock slew, TT  n/a                             33.4 ps (limit 60)
+Port skew, SS   n/a                             29.8 ps (limit 55.6)
+Coverage        pass                            99.6% lines, 99.4% branches
+Mutants         30 of 30, 20 of 20              30 of 30, 20 of 20
+=============== =============================== ===============================
+
+The drc deck ran on 224 of the die's 1,120 windows, as before.
+
+Flat timing failed its shift FF session on the 161 position outputs
+(-175.3 ps, total -26,415.2 ps). Its shift sessions leave ``scan_en`` free
+so that OpenSTA keeps the clock gates' arcs, and the position outputs,
+which the design now holds low in shift, were then timed as in func. The
+script now finds each output's gate back from its port through buffers,
+and sets the gate's ``scan_en`` input to the value that holds the output
+low (commit d3cd26b); on a small netlist whose gates take another port it
+stops with "no scan_en gate on the way back". On the same databases it
+then passed all four sessions::
+
+  func_SS    setup         13.0           0.0          0    327 ... PASS
+  func_FF    hold           5.3           0.0          0    201 ... PASS
+  shift_SS   setup        552.9           0.0          0    327 ... PASS
+  shift_FF   hold           5.3           0.0          0    201 ... PASS
+
+The slew column counts violators against the libraries' limits in the
+flat netlist, which the script reports and does not judge. Record case C7
+fails as it is listed in signoff/pending. CI passed 14 of 14 steps at
+commit e5a1560 in a fresh clone with an empty HOME, in 660 s.

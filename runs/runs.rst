@@ -62,6 +62,7 @@ top   13       bd58914  clock tree   -28.0           -214.4   +14.9     n/a     
 top   13       bd58914  GRT repair   +23.5           n/a      -7.9      0                 n/a n/a
 top   13       bd58914  routed       +13.0           0        +3.9      0                 1   n/a
 top   13       bd58914  ECO          +13.0           0        +5.3      n/a               0   n/a
+top   13       e5a1560  sign-off     +13.0           0        +4.9      n/a               0   4,522
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,

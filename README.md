@@ -12,7 +12,7 @@ each with eight `fakeregfile_128x64` macros) around a spine of top logic
 
 ![Top level at its first global route: routing use over the spine, slices obstructed](runs/qar_top_congestion.png)
 
-![Routed top, run 12b after its ECO stage: signal wires by layer in the spine, slices as blocks](runs/qar_top_route.png)
+![Routed top, run 13 after its ECO stage: signal wires by layer in the spine, slices as blocks](runs/qar_top_route.png)
 
 The function, ports, register map, floorplan and clocking are specified in
 Quote Acknowledgment Reconciler: Specification and its Interface document,
@@ -21,30 +21,30 @@ model-checking results and the design review beside them.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/qar_slice.toml --record` gave
-SIGNOFF PASS on commit e85c228, with 27 checks passed and none pending
-(runs/qar_slice_signoff.txt). Slice run 13 rebuilt it from an empty build
-folder at commit 5e19848, repeated every figure, and passed again (28
-checks).
+The sign-off command passes both levels. Slice run 14 and top run 13
+rebuilt the design from an empty build folder in this order, and `make
+signoff THREADS=12` at commit e5a1560 then gave SIGNOFF PASS for
+`qar_slice` (27 checks) and for `qar_top` (29 checks,
+runs/qar_top_signoff_run13.txt). Apart from the lock's planned sizes and
+record case C7, nothing is pending at either level. The top reads +13.0 ps of setup at
+func SS and +4.9 ps of hold at shift FF (+5.3 ps at func FF), met in both
+modes at SS, TT and FF, with drc, lvs, ir (0.95%), routing and electrical
+clean (runs/qar_top_route.rst, section 11). That run failed two of its own
+steps (runs/make_signoff.txt): flat timing, whose shift session left
+`scan_en` free and so timed the position outputs that the design now
+holds low in shift (-175.3 ps), and record case C7 of the record model,
+which is open in the specification. Flat timing holds the position gates
+at their shift value from commit d3cd26b on, and passes all four sessions
+on the same databases. The design is therefore not declared signed off:
+`make signoff` still fails on record case C7, and the ECO of the replace
+rule, which the exit criteria also ask for, has not been started.
 
-The top is not signed off. Its flow runs from synthesis through scan, a
-clock tree balanced to the slices' views, global and detailed routing, and
-an ECO stage on the routed database that changes no wire. Top run 12b
-(commit c4fce61) routed with one router marker and read -4.4 ps of setup
-at SS after extraction. Its first full sign-off run passed drc, lvs, ir
-(0.74%) and 21 other checks, and missed setup by 4.4 ps on five endpoints,
-slew on three pins and routing on the one marker (runs/qar_top_route.rst,
-section 8). The ECO stage (commit b4eaec3) then removed the grid's via
-stack at the marker and made 76 threshold voltage swaps, each session with
-one corner and one mode as sign-off has them (section 9). On the final
-database built from it, the full sign-off run at commit e4f658b gave SIGNOFF
-OPEN with 27 checks passed (runs/qar_top_signoff_eco.txt): setup +2.8 ps at
-func SS and hold +4.2 ps at FF, met in every mode and corner, with routing,
-drc, lvs and ir clean. Two items stay open in signoff/pending: slew of 343.7 and
-332.5 ps (320 ps limit) at the inputs of the clock branch buffers of
-slices 4 and 0, which needs a repeater on that branch and so a new route,
-and the shift budget of the position outputs. Flat timing across both
-levels still misses on the event inputs and one scan output.
+Top run 13 changed three things from run 12b, whose sign-off stayed open
+on two clock branch slews and the shift budget of the position outputs:
+the position outputs are held low while `scan_en` is high (an RTL change
+for the sdc check's shift budget), slice clock feeds over 150 um take a
+repeater at their middle, and the tree stage reports setup with SS alone.
+The top's router took 1 h 33 min at twelve threads.
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit.
@@ -57,9 +57,9 @@ records are under runs/.
 |---|---|---|---|---|
 | Events per cycle, sustained | 1.0 | 1.0 | e85c228, sign-off bench `test=workload` | met |
 | Registrations per cycle, sustained | 1.0 | 1.0 | e85c228, sign-off bench `test=workload` | met |
-| Latency, event pin to update pin | at most 12 cycles | 10 cycles, 18 events | 644d51b, `make check-latency` | met |
+| Latency, event pin to update pin | at most 12 cycles | 10 cycles, 18 events | e5a1560, `make signoff` (`make check-latency`) | met |
 | Bench, coverage, mutants, gate-level simulation (slice) | pass | pass: 100% lines and branches, mutants 100%, gatesim 24 of 24 | e85c228, slice sign-off run 3 | met |
-| Bench, coverage, mutants, gate-level simulation (top) | pass | pass: bench 16 of 16, mutants 30 of 30 and 20 of 20 (the one survivor, a carry into bit 18 of the drop counter, now caught by the excfull run), gatesim 24 of 24 | e4f658b, `signoff run --only design,bench` and `--only coverage,mutants,gatesim` | met |
+| Bench, coverage, mutants, gate-level simulation (top) | pass | pass: bench 16 of 16 (every run also pulses `scan_en` and checks that the position outputs read 0), 99.6% of lines and 99.4% of branches, mutants 30 of 30 and 20 of 20, gatesim 24 of 24 | e5a1560, top run 13, `make signoff` | met |
 | Slice setup at SS, hold at FF, extracted | no violation | +49.4 ps, +5.8 ps (shift: +848.9, +5.8) | e85c228, slice sign-off run 3 | met, thin hold |
 | Record-update loop at SS | +50 ps reserve for the ECO | +64.8 ps | e85c228, slice run 12, ECO stage | met |
 | Slice IR drop, static, TT | at most 1.0% | 0.51% (3.55 mV) | e85c228, slice sign-off run 3 | met |
@@ -68,15 +68,17 @@ records are under runs/.
 | Slice outline | 2:1 | 125.28 x 62.64 um | e85c228, same | met |
 | SLVT share, slice | at most 32% | 18.2% | e85c228, `make check-vt-slice` on final.v | met |
 | Slice scan chains | 8, each ending in a lockup latch | 8 chains of 174 or 175, 1,394 flops, shifted and checked | e85c228, `make check-scan-slice` | met |
-| Top setup at SS, hold at FF | no violation | sign-off: setup func SS +2.8 ps (`scan_end_1`), hold FF +4.2 ps, met in func and shift at SS, TT and FF; before the ECO stage setup read -4.4 ps on 5 endpoints | b4eaec3, top run 12b, ECO database, full sign-off run (runs/qar_top_route.rst, section 9) | met |
+| Top setup at SS, hold at FF | no violation | sign-off: setup func SS +13.0 ps, hold shift FF +4.9 ps and func FF +5.3 ps, met in func and shift at SS, TT and FF; before the ECO stage setup read -14.9 ps with SS alone | e5a1560, top run 13, ECO database, `make signoff` (runs/qar_top_route.rst, section 11) | met |
 | Top global route | no overflow, congestion picture | 0 overflow, spine use 55 to 73%, 996 nets across the widest cut | 644d51b, top run 9, `make top-place-report` | met |
-| Top channels | at most 12 um | 10.80 um (spine 45.36 um) | 0ae6091, top placement run 5 | met |
-| SLVT share, top | at most 32% | 20.2% on the final database | b4eaec3, top run 12b after the ECO stage, `make check-vt-top CHECK_TOP_DB=build/qar_top/final.odb` | met |
-| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | 12 chains, 16,336 flops, shifted and checked on the final netlist | b4eaec3, top run 12b after the ECO stage, `make check-scan-top` on final.v (577 s) | met |
-| Top IR drop, static, TT | at most 2.0% | 0.74% (5.1 mV) | c4fce61 and b4eaec3, top run 12b, full sign-off runs before and after the ECO stage | met |
-| Top full sign-off | pass | SIGNOFF OPEN: 27 checks passed; open and pending: electrical (slew 343.7 and 332.5 ps at the inputs of two clock branch buffers, 320 ps limit) and sdc (shift budget of `pos_data` and `pos_valid`) | e4f658b, top run 12b, ECO database of b4eaec3 (runs/qar_top_signoff_eco.txt) | open |
-| Flat timing, both levels, SS and FF | no violation | func SS -42.1 ps (38 event inputs, budgeted from a flat mean arrival that includes the slices' registers), func FF -24.8 ps and shift FF -22.9 ps (`pos_data[84]` to `scan_out[8]`), shift SS +523.7 ps | b4eaec3, top run 12b after the ECO stage, `make flat-timing FLAT_TOP_SPEF=build/qar_top/route.spef` | open |
-| Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | 644d51b, `make check-xcheck` on the synthesized netlists | met |
+| Top channels | at most 12 um | widest 10.80 um (spine 45.36 um) | e5a1560, top run 13, `make signoff` (`make check-floorplan-top` on final.odb) | met |
+| SLVT share, top | at most 32% | 21.1% on the final database | e5a1560, top run 13, `make signoff` (`make check-vt-top` on final.odb) | met |
+| Top scan chains | 4 of the top's own; 0 to 7 through the slices, each ending in a top flop | 12 chains, 16,336 flops, shifted and checked on the final netlist | e5a1560, top run 13, `make signoff` (`make check-scan-top`, 243 s) | met |
+| Top IR drop, static, TT | at most 2.0% | 0.95% (6.68 mV) on VSS, 0.53% on VDD | e5a1560, top run 13, `make signoff` | met |
+| Top full sign-off | pass | SIGNOFF PASS, 29 checks passed, none pending for the top (run 12b: SIGNOFF OPEN on two clock branch slews and the shift budget of `pos_*`) | e5a1560, top run 13, `make signoff` (runs/qar_top_signoff_run13.txt) | met |
+| Slice full sign-off | pass | SIGNOFF PASS, 27 checks passed | e5a1560, slice run 14, `make signoff` | met |
+| `make signoff` from an empty build folder | pass | 13 of 15 steps passed; failed: flat timing (shift FF, fixed in d3cd26b) and record case C7 (open in the specification) | e5a1560, slice run 14 and top run 13 (runs/make_signoff.txt) | open |
+| Flat timing, both levels, SS and FF | no violation | func SS +13.0 ps, func FF +5.3 ps, shift SS +552.9 ps, shift FF +5.3 ps; 327 slew violators counted at SS and 201 at FF, not judged by the script | d3cd26b, top run 13 after the ECO stage, `make flat-timing` (in `make signoff` at e5a1560 its shift FF session read -175.3 ps on the position outputs) | met |
+| Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | e5a1560, `make signoff` (`make check-xcheck` on the synthesized netlists) | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
 
 Cell counts, at synthesis: the slice has 9,212 cells (commit e85c228), where
@@ -95,9 +97,13 @@ reach a size.
   requirements' estimates; listed in signoff/pending (planned_cells).
 - The slice's hold margin at FF is thin: +5.8 ps in the sign-off run, and
   flat timing reads hold inside a partition a few picoseconds worse.
-- Each slice hangs on a clock branch chosen by arrival; the slices' pins
-  came 9 to 122 ps after their target (top run 9, clock tree stage), the
-  west column latest.
+- Each slice hangs on a clock branch chosen by arrival; in top run 13 the
+  slices' pins came 10 to 72 ps after their target of 292.6 ps at the
+  tree stage's estimate (run 9: 9 to 122 ps). A feed over 150 um takes a
+  repeater at its middle, and the estimate that chooses the feed counts
+  no repeater; the first choice of run 13 arrived 26 to 103 ps late on
+  its four repeated feeds, and the second choice, corrected by that,
+  moved two of them to nearer nets.
 - OpenSTA 3.1.0 and OpenROAD 26Q2 drop the ASAP7 clock gate's clock arc
   when its SE pin is held at 1, so shift mode leaves gated registers
   unclocked in the project's own tools. The flow's hold repair and the flat
@@ -122,17 +128,21 @@ reach a size.
   flavors, which share footprints. Earlier versions that routed again on
   the routed database never finished clean (runs 10 and 11: 134 to 355
   markers), since the router's first passes rework the whole die at 20 to
-  28 minutes a pass. A fix that needs a new cell or wire, such as the
-  clock branch repeater below, therefore needs a new route.
+  28 minutes a pass. A fix that needs a new cell or wire, such as run 13's
+  clock feed repeaters, therefore needs a new route.
 - The flow's own timing sessions load SS and FF together, and the port
   budgets' reference register is then chosen over both corners. In run
-  12b the event inputs thus read about 0 ps of hold at FF in the flow and
-  +48 to +62 ps in sign-off, and their three hold cells each cost 84 ps of
-  setup at SS. The ECO stage times one corner a session; the placement,
-  clock tree and route stages still load both, and their hold repair on
-  the inputs over-delivers. At SS sign-off's reference register clocks
-  17 ps later than the flow's even with one corner, so the ECO stage keeps
-  25 ps of margin on input paths.
+  12b the event inputs read about 0 ps of hold at FF in the route stage
+  and +48 to +62 ps in sign-off. A probe of run 13's tree stage repaired
+  the inputs' hold in a session with FF alone instead: at the placement
+  estimate it read -85.1 ps where the two-corner session read -82.0 ps,
+  put four HB4xp67 cells on every event input, and took setup with SS
+  alone to -193.2 ps, so the two-corner repair stands
+  (runs/qar_top_route.rst, section 11.3). The event inputs therefore
+  carry three hold cells each, and the ECO stage makes them, their input
+  buffers and their capture flops SL (137 swaps in run 13). The ECO stage
+  keeps 25 ps of setup margin on input paths, since at SS sign-off's
+  reference register clocked 17 ps later than the flow's in run 12b.
 - The route stage's last markers in runs 10, 11 and 12b were M3 spacings
   between a signal and a `VSS` via pad of the grid's stacks, which
   `-repair_pdn_vias M3` did not remove (run 12b). The ECO stage removes that
@@ -140,45 +150,40 @@ reach a size.
 - The repair at global route aimed at a 30 ps setup margin in run 11 and
   reached +13.7 ps, and extraction then read -25.4 ps on the event inputs,
   39 ps below the estimate.
-- Flat timing reads port budgets from a mean clock arrival that includes
-  the slices' registers, which arrive late of their target; the event inputs
-  then miss by up to 42.1 ps there (run 12b after the ECO stage; 68.8 ps in
-  run 11). Chain 8 ends on a position flop on the short clock branch, and
-  `scan_out[8]` misses hold by 24.8 ps in flat timing, where sign-off reads
-  +6.3 ps. The func exception for the scan hops names two hierarchical
-  pins that lie on one flat net, which OpenSTA did not apply; flat timing
-  now cuts the same hops from the slices' lockup latches through the next
-  slice's `scan_in`, with that reason.
+- Flat timing passes on run 13 (commit d3cd26b). Its shift sessions leave
+  `scan_en` free for the clock gates (the OpenSTA item above), and so they now
+  set the position outputs' gate pins to their shift value; the first run
+  of `make signoff` had timed those outputs in shift and read -175.3 ps.
+  The script counts 327 slew violators at SS and 201 at FF against the
+  libraries' limits in the flat netlist and does not judge them; sign-off
+  judges slew per level and passes both. The func exception for the scan
+  hops names two hierarchical pins that lie on one flat net, which
+  OpenSTA did not apply; flat timing cuts the same hops from the slices'
+  lockup latches through the next slice's `scan_in`, with that reason.
 - The top's first full sign-off run (run 11) found V6 spacings in the core
   grid's stacks, n-wells that the wells check counted as untied, and 12.7%
   of static drop. Run 12 changed each (runs/qar_top_route.rst, section 7),
   and run 12b's full sign-off run passed drc, lvs and ir (0.74%). The drc
   deck runs on 224 of the die's 1,120 windows.
 - Run 12's router was stopped by the kernel for want of memory (49 GB in its
-  ninth pass); the grid's full V7 and V8 arrays put 2.5 million cuts into
-  its region queries. Run 12b caps them at three by three cuts, and its
-  router still peaked at 45.8 GB in the same pass. The top's router runs
-  twelve threads on a 47 GB machine with no swap, and no stage watches its
-  memory.
-- The slices' clock branches: each branch buffer stands at its slice's clock
-  pin and takes its input over up to 300 um of unbuffered wire, counted at
-  0.1 ps a micron when the tree net is chosen, where run 12b's wire to
-  slice 7 cost 164 ps. Slices 0, 4 and 7 came 123 to 127 ps after their
-  target. The inputs of the branch buffers of slices 4 and 0 break the
-  320 ps slew limit (343.7 and 332.5 ps), and that stays pending; the fix is
-  a repeater on that branch in the clock tree stage, which needs a new
-  route. The half-cycle path from slice 7's lockup latches to `scan_end_0`
-  and `scan_end_1` met with +2.8 ps after the ECO stage made slice 7's
-  branch buffer SL.
+  ninth pass). Run 12b capped the grid's V7 and V8 arrays and peaked at
+  45.8 GB, run 13 at 38.7 GB by the router's own count (39.5 GB of the
+  machine in use). The top's router runs twelve threads on a 47 GB machine
+  with no swap, and no stage watches its memory.
+- The half-cycle path from slice 7's lockup latches to `scan_end_0` and
+  `scan_end_1` depends on slice 7's clock branch, which the ECO stage made
+  SL in run 12b. The slew of 332 to 344 ps at the end of 280 um of
+  unbuffered feed that run 12b's sign-off found is gone in run 13, whose
+  repeaters keep every branch input under 112 ps at the tree stage.
 - Top synthesis ran again in run 12, since it reads the slice's abstract,
   and gave 25,142 cells where run 11 had 25,149; placement then read
   -33.4 ps of setup at SS on `u_seq_check` where run 11 read +30.9 ps.
-- The sdc check's shift budget for `pos_valid` and `pos_data`: the locked
-  budget of every port in shift mode counts from the mean clock arrival with
-  a minimum of 0, and the position flops sit on the short branch that the
-  plan gives them for the func budget; budgeting them so would need about
-  190 ps of hold delay at FF on those outputs, which the func budget cannot
-  give. Unchanged and pending.
+- The position outputs are held low while `scan_en` is high (commit
+  bd58914), so that the shift budget of every port counts from the mean
+  register clock, as the locked limits give it. Before, the position flops'
+  short clock branch, which the func budget needs, made a shift budget
+  from the mean need about 190 ps of hold delay on those outputs. The
+  bench checks the gating in every run.
 - The func false path on the scan hops between slices lies inside one
   clock. `make check-scan-hop-slice` proves it on the slice netlist: with
   `scan_en` at 0, no scan input reaches a state element or an output
@@ -189,12 +194,11 @@ reach a size.
   The constraint's comment names both checks from run 12 on.
 - The top's ECO stage no longer repeats the route stage's extraction, but
   the slice ECO's and the top's corner setup are still written twice.
-- `make signoff` has not been run from a clean checkout. Run 11 rebuilt
-  both levels from an empty build folder with its make targets, stage by
-  stage: the slice to its sign-off in about 1 h 5 min and the top to its
-  routed database in about 3 h 10 min on twelve threads.
-
-## Tools
+- `make signoff` ran at commit e5a1560 on a build folder that this session
+  had begun empty and filled with the same make targets, so its layout
+  steps found every stage up to date (0 and 1 s); the layouts themselves
+  took 24 minutes for the slice and about 2 h for the top at twelve
+  threads. It failed flat timing and record case C7 (runs/make_signoff.txt).## Tools
 
 The project needs these tools on the machine:
 
@@ -236,4 +240,4 @@ four-state and latency simulations, the scan shift simulation of the placed
 slice, the scan hop proof on the placed slice and the synthesized top, the
 record case C6, and the project's own floorplan and
 threshold-voltage checks, each check with its bad inputs. In a fresh clone with an
-empty HOME, `.ci/run` passed 14 of 14 steps at commit e4f658b in 1,415 s.
+empty HOME, `.ci/run` passed 14 of 14 steps at commit e5a1560 in 660 s.
