@@ -47,7 +47,10 @@ repeater at their middle, and the tree stage reports setup with SS alone.
 The top's router took 1 h 33 min at twelve threads.
 
 The RTL is frozen at commit 718ef81. Later RTL changes need a reason from a
-report, a review or a failing test, named in the commit.
+report, a review or a failing test, named in the commit. One has been made
+since: commit bd58914 holds the position outputs low while `scan_en` is
+high, for the sign-off sdc check's shift budget of those outputs (run
+12b's sign-off, item output_delay/shift).
 
 The table below gives the targets against the measured figures. Each figure
 names the commit and the run that produced it. The run table and the run
