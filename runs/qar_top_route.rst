@@ -881,3 +881,8 @@ The slew column counts violators against the libraries' limits in the
 flat netlist, which the script reports and does not judge. Record case C7
 fails as it is listed in signoff/pending. CI passed 14 of 14 steps at
 commit e5a1560 in a fresh clone with an empty HOME, in 660 s.
+
+A second ``make signoff THREADS=12`` at commit 4023d47 passed 14 of its 15
+steps: both levels gave SIGNOFF PASS again (27 and 29 checks), flat
+timing was up to date from the run of d3cd26b's script on the same
+databases, and only record case C7 failed.

@@ -35,7 +35,8 @@ steps (runs/make_signoff.txt): flat timing, whose shift session left
 holds low in shift (-175.3 ps), and record case C7 of the record model,
 which is open in the specification. Flat timing holds the position gates
 at their shift value from commit d3cd26b on, and passes all four sessions
-on the same databases. The design is therefore not declared signed off:
+on the same databases, and a second `make signoff` at commit 4023d47 failed
+only record case C7. The design is therefore not declared signed off:
 `make signoff` still fails on record case C7, and the ECO of the replace
 rule, which the exit criteria also ask for, has not been started.
 
@@ -79,7 +80,7 @@ records are under runs/.
 | Top IR drop, static, TT | at most 2.0% | 0.95% (6.68 mV) on VSS, 0.53% on VDD | e5a1560, top run 13, `make signoff` | met |
 | Top full sign-off | pass | SIGNOFF PASS, 29 checks passed, none pending for the top (run 12b: SIGNOFF OPEN on two clock branch slews and the shift budget of `pos_*`) | e5a1560, top run 13, `make signoff` (runs/qar_top_signoff_run13.txt) | met |
 | Slice full sign-off | pass | SIGNOFF PASS, 27 checks passed | e5a1560, slice run 14, `make signoff` | met |
-| `make signoff` from an empty build folder | pass | 13 of 15 steps passed; failed: flat timing (shift FF, fixed in d3cd26b) and record case C7 (open in the specification) | e5a1560, slice run 14 and top run 13 (runs/make_signoff.txt) | open |
+| `make signoff` from an empty build folder | pass | at 4023d47: 14 of 15 steps passed, both levels SIGNOFF PASS; failed: record case C7 (open in the specification). At e5a1560: 13 of 15, flat timing also failed (shift FF, fixed in d3cd26b) | 4023d47 and e5a1560, slice run 14 and top run 13 (runs/make_signoff.txt) | open (C7) |
 | Flat timing, both levels, SS and FF | no violation | func SS +13.0 ps, func FF +5.3 ps, shift SS +552.9 ps, shift FF +5.3 ps; 327 slew violators counted at SS and 201 at FF, not judged by the script | d3cd26b, top run 13 after the ECO stage, `make flat-timing` (in `make signoff` at e5a1560 its shift FF session read -175.3 ps on the position outputs) | met |
 | Four-state reset check | no unknown control output | pass, 532 clk and 59 cfg_clk edges | e5a1560, `make signoff` (`make check-xcheck` on the synthesized netlists) | met |
 | ECO | pass with frozen outline, pins and macros | not started | | open |
@@ -201,7 +202,8 @@ reach a size.
   had begun empty and filled with the same make targets, so its layout
   steps found every stage up to date (0 and 1 s); the layouts themselves
   took 24 minutes for the slice and about 2 h for the top at twelve
-  threads. It failed flat timing and record case C7 (runs/make_signoff.txt).## Tools
+  threads. It failed flat timing and record case C7 (runs/make_signoff.txt). A
+  second run at commit 4023d47 failed only record case C7 (14 of 15 steps).## Tools
 
 The project needs these tools on the machine:
 
