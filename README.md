@@ -245,4 +245,4 @@ four-state and latency simulations, the scan shift simulation of the placed
 slice, the scan hop proof on the placed slice and the synthesized top, the
 record case C6, and the project's own floorplan and
 threshold-voltage checks, each check with its bad inputs. In a fresh clone with an
-empty HOME, `.ci/run` passed 14 of 14 steps at commit e5a1560 in 660 s.
+empty HOME, `.ci/run` passed 14 of 14 steps at commit 04472a5 in 601 s (at e5a1560 in 660 s).
