@@ -86,3 +86,7 @@ min = 1.0
 [[goal]]
 figure = "bench_legs_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 106720
