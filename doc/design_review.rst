@@ -106,8 +106,53 @@ C6     rejects of v2 and v3 both overtake their  serious  a late arrival takes R
        registrations, v3's reject claim                   empty or older than both it and LIVE         record model
        replaces v2's, and the late registration
        of v2 pushes the unanswered v1 out
-C7     rejects of v1 and v3 overtake their       serious  none yet; listed as open in the              open; the record model and the
-       registrations, v2 is acked, and the late           specification                                directed test ``make test-c7``
-       registration of v2 is dropped, so v2's                                                          fail on it
-       claim in LIVE is never settled
+C7     rejects of v1 and v3 overtake their       serious  a PEND reject claim remembers older         directed test ``make test-c7``,
+       registrations, v2 is acked, and the late           rejected versions in its spare slot bits,    record model (section 4)
+       registration of v2 is dropped, so v2's             and a late registration of a remembered
+       claim in LIVE is never settled                     version is dropped before it can take REPL
+====== ========================================= ======== ============================================ ==================================
+
+4. Review of the Remembered Rejects
+===================================
+
+The rules that close C7 (specification, sections 3.1 and 5.3 to 5.8) were
+worked by hand, message by message, from the requirements and the
+specification before their RTL, by a reviewer who had no part in them. The
+findings and what became of them are given below. Twenty-one other cases,
+C6 and C7 among them, gave the right end state.
+
+====== ========================================= ======== ============================================ ==================================
+Item   Failing case                              Severity Fix                                          Covered by
+====== ========================================= ======== ============================================ ==================================
+R3-1   legs sent to the exchange before their    serious  a version counts as registered once the      COVER_R3_1
+       registration is taken: 18 registrations            registration port takes it, and a leg must
+       of one series in flight, v0 leaves the             not be sent before then (section 5.8,
+       mask and C7 returns                                interface section 4)
+R3-2   reject v1, ack v2, reject v3 in sequence  moderate accepted as a limit of the record and stated COVER_R3_2
+       order: the ack claims LIVE and drops the           in section 5.8: LIVE ends right, and the
+       mask, so v1's registration takes REPL              version that REPL held reports NOMATCH with
+       and pushes out v0, whose later fill                its notional
+       reports NOMATCH
+R3-3   ack of the version that PEND holds as a   moderate a reject claim matches no ack, fill or       COVER_R3_3
+       reject claim: the ack table and its note           cancel, so the ack is a claim (CLAIMED, slot
+       disagree, result and slot undefined                0, remaining 0)
+R3-4   REJECT_LOST gives the new claim's         moderate section 5.8 states that the versions lost    COVER_R3_4
+       version, not the versions lost                     lie 65 or more below it; LOST and CLAIMED
+                                                          are defined for the new rows
+R3-5   whether a reject claim counts as a slot   minor    stated in section 5.3: it counts in every    COVER_R3_5
+       for rejects and registrations is left              test but the claim test of an ack, fill or
+       to inference                                       cancel
+R3-6   a late reject older than a settled LIVE   minor    a reject older than a registered LIVE is     COVER_R3_6
+       reports LOST though nothing is lost                STALE (section 5.6, third row); one exactly
+                                                          128 away is STALE
+R3-7   mask index and shift not stated modulo    minor    both are taken modulo 256 (sections 3.1 and  COVER_R3_7
+       256; across the wrap a plain                       5.8)
+       subtraction gives a negative shift
+R3-8   the engine's limits stated twice, in      minor    stated once in section 5.8 and cited by the  specification and interface text;
+       different forms; a LOST update not said            interface; an answer counts whatever its     no LOST counter was added, so a
+       to be an answer; no counter of LOST                result                                       dropped REJECT_LOST shows only in
+                                                                                                       EXC_DROPS
+R3-9   ``repl_by`` stays set after the version   minor    a reject of a registered PEND and a          COVER_R3_9
+       that displaced REPL is rejected                    registration that finds its reject claim
+                                                          clear ``repl_by``
 ====== ========================================= ======== ============================================ ==================================

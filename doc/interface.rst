@@ -109,7 +109,11 @@ Code Name        Meaning
 2    NOMATCH     no slot holds the version, and it is not newer than them all
 3    STALE       ack or reject that changes nothing (old or repeated version)
 4    DUPLICATE   repeat at or below the last applied number; record unchanged
-5    CLAIMED     the version's registration has not arrived; a claim holds it
+5    CLAIMED     the version's registration has not arrived; a claim holds it,
+                 or a reject claim remembers it
+6    LOST        a reject that the record could not remember, or a reject
+                 claim that dropped remembered rejects; a REJECT_LOST
+                 exception record is made (section 5)
 ==== =========== =============================================================
 
 4. Registration
@@ -130,6 +134,12 @@ Bits        Field     Meaning
 [82:67]     ask_size  ask size
 [111:83]    tag       quote tag, returned only in a LEG_NO_SLICE exception
 =========== ========= ========================================================
+
+The quoting engine must keep the limits of section 5.8 of the
+specification on each series. A version counts as registered once this port
+has taken it, and a leg must not be sent to the exchange before then. A
+history in which the record cannot remember a rejected version produces an
+update with result LOST and a REJECT_LOST exception record.
 
 ``leg_ready`` is a registered output. It is low while the core is in reset,
 and it falls only when the queue could not store a registration taken in the
@@ -154,6 +164,8 @@ Code Name           Fields
 3    RANGE_LOST     as GAP; part of a held range abandoned at a split
 4    EVENT_NO_SLICE [35:4] seq, [46:36] series, [54:47] version, [56:55] kind
 5    LEG_NO_SLICE   [14:4] series, [22:15] version, [51:23] tag
+6    REJECT_LOST    [35:4] seq, [46:36] series, [54:47] version of a reject
+                    whose update has result LOST
 ==== ============== ===========================================================
 
 Bits [3:0] hold the code. Bits that a layout does not name are 0. A count
@@ -162,8 +174,10 @@ saturates at 2^28 - 1.
 The exception queue holds 16 records. A record that finds it full is dropped
 and counted in EXC_DROPS. At most one record enters the queue in a cycle. When
 one cycle produces several, the first in the order sequence check, event
-dispatch, registration dispatch is queued and the others are dropped and
-counted.
+dispatch, registration dispatch, position update is queued and the others are
+dropped and counted. A REJECT_LOST record is made from the position update
+one cycle after ``pos_valid``, so it competes with the records of events
+taken later.
 
 6. Register Port
 ================

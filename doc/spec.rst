@@ -76,8 +76,10 @@ Bit   Name         Meaning when set
 ===== ============ ============================================================
 
 A claimed slot has no prices yet, and its two size fields hold the quantity
-filled or cancelled on each side so far (the deficit). A slot holding a reject
-claim has only its version. Prices and sizes of an empty slot are 0.
+filled or cancelled on each side so far (the deficit). A reject claim is held
+only in PEND. Its slot bits [71:8] then hold the remembered rejects, a mask in
+which bit i (slot bit 8 + i) marks version (p - 1 - i) mod 256, where p is
+the reject claim's version (section 5.8). Prices and sizes of an empty slot are 0.
 
 3.2 Slots
 ---------
@@ -135,8 +137,10 @@ the last applied number.
 ----------
 
 An ack, fill or cancel whose version matches no slot and is newer than every
-slot is a claim. A reject claim in PEND does not count here, because the
-claimed version can be older than the rejected one. The exchange has
+slot is a claim. A reject claim in PEND matches no ack, fill or cancel and
+does not count here, because the claimed version can be older than the
+rejected one. In every other test, those of a reject and a registration
+included, a reject claim in PEND counts as a valid slot. The exchange has
 acknowledged a version whose registration has not reached the slice (it can
 wait in the registration queue behind events for its slice). A claim makes
 the version LIVE with its prices at 0, and ``live_claim`` set. Before that,
@@ -148,8 +152,10 @@ on its side. The result is CLAIMED.
 
 A reject whose version matches no slot and is newer than every slot is a
 reject claim. If PEND holds a registered version it moves to REPL with
-``repl_by`` set. PEND then holds v with ``pend_reject`` set. The result is
-CLAIMED.
+``repl_by`` set. PEND then holds v with ``pend_reject`` set. If PEND held a
+reject claim, that version and the rejects that it remembered are remembered
+by the new claim (section 5.8), and otherwise the new claim remembers none.
+The result is CLAIMED.
 
 A fill or cancel whose version matches no slot, is older than a held version
 and finds REPL free claims REPL in the same way, with ``repl_claim`` set and
@@ -166,7 +172,7 @@ The rules for an ack are given below, first match first.
 =================================== ==========================================
 Case                                Effect, result
 =================================== ==========================================
-matches PEND                        LIVE takes PEND. REPL takes the newer of
+matches a registered PEND           LIVE takes PEND. REPL takes the newer of
                                     the old LIVE and the old REPL (either may
                                     be empty). PEND is emptied, ``repl_by``
                                     cleared. APPLIED, slot PEND
@@ -181,9 +187,10 @@ otherwise                           no change. NOMATCH
 When LIVE is empty, "older than LIVE" is false and REPL counts as newer than
 LIVE. Of two versions exactly 128 apart neither is newer, and "the newer of
 the old LIVE and the old REPL" then keeps REPL. A claimed slot moves with its
-claim bit wherever the rules move it. An ack of a version that PEND holds as a
-reject claim makes it LIVE as a claim, so that its registration still fills in
-its prices and sizes. Rules that do not name ``repl_by`` leave it unchanged,
+claim bit wherever the rules move it. An ack of the version that PEND holds as
+a reject claim is therefore a claim (5.3), so that its registration still
+fills in its prices and sizes. It empties PEND, and the rejects that the
+reject claim remembered are dropped. Rules that do not name ``repl_by`` leave it unchanged,
 and an emptied slot is written as zeros.
 
 5.5 Fill and Cancel
@@ -233,13 +240,25 @@ The rules for a reject are given below, first match first.
 =================================== ==========================================
 Case                                Effect, result
 =================================== ==========================================
-matches PEND, no reject claim       PEND is emptied. APPLIED, slot PEND
+matches PEND, no reject claim       PEND is emptied, ``repl_by`` cleared.
+                                    APPLIED, slot PEND
 matches REPL, REPL newer than LIVE, REPL is emptied. APPLIED, slot REPL
 REPL not claimed
 matches any other slot              no change. STALE
-newer than every slot               reject claim (5.3). CLAIMED
+newer than every slot               reject claim (5.3). CLAIMED, or LOST when
+                                    remembered rejects are dropped (5.8)
+older than LIVE, LIVE not claimed   no change. STALE
+1 to 64 versions older than a PEND  v is remembered in the reject claim.
+reject claim                        CLAIMED
+65 to 127 versions older than a     no change. LOST (5.8)
+PEND reject claim
 otherwise                           no change. STALE
 =================================== ==========================================
+
+Distances are taken modulo 256. A reject that is remembered or reports LOST
+has ``slot`` 0 and ``remaining`` 0. A registered LIVE that is newer than the
+reject shows that every registration up to LIVE's own has arrived, so the
+fifth row needs no memory.
 
 5.7 Registration
 ----------------
@@ -254,41 +273,84 @@ matches a claimed LIVE or REPL      the slot takes the prices, and each size
                                     becomes the registered size less the
                                     deficit, saturating at 0. The claim bit
                                     is cleared
-matches PEND with a reject claim    PEND is emptied
+matches PEND with a reject claim    PEND is emptied, ``repl_by`` cleared
 matches any other slot              no change (repeated registration)
 newer than every slot               if PEND holds a registered version it
                                     moves to REPL with ``repl_by`` set. PEND
                                     takes v. A reject claim in PEND is dropped
+remembered in a PEND reject claim   v is no longer remembered. No other
+                                    change (rejected version)
 REPL free (5.3)                     REPL takes v, ``repl_by`` cleared
 otherwise                           no change (stale registration)
 =================================== ==========================================
 
-The fifth row places a registration that arrives after its own version was
-already passed by a claim, so that fills against it still find it.
+The sixth row places a registration that arrives after its own version was
+already passed by a claim, so that fills against it still find it. The fifth
+row keeps the registration of a rejected version out of REPL, where it would
+stand for a version still waiting for its ack.
 
 5.8 Limits of the Record
 ------------------------
 
 The record holds three versions. A series must not have more than two
 registered versions that are not yet answered, where a version counts as
-answered once the reconciler has emitted the position update of its ack or
-reject. When it has more, the oldest unanswered version leaves the record,
+registered once the registration port has taken it and as answered once the
+reconciler has emitted the position update of its ack or reject, whatever
+its result. The quoting engine must not send a leg to the exchange before
+the registration port has taken its registration. When it has more, the oldest unanswered version leaves the record,
 and events against it report NOMATCH until a newer ack makes the record whole
 again. Their notional is still correct, because it comes from the event.
 
-When the rejects of two successive versions both overtake their
-registrations, the second reject claim replaces the first. The late
-registration of the first version then finds REPL not free while REPL holds
-an older version still waiting for its ack, and it is dropped, as a rejected
-version should be (case C6 of Quote Acknowledgment Reconciler: Models).
+A reject can overtake its registration, and the registrations of several
+rejected versions of one series can be on their way at once, because
+registrations wait behind events. The record must then know which of the late
+registrations belong to rejected versions. A registration that finds its
+reject claim in PEND drops it (section 5.7, second row). When a newer reject
+claim replaces an older one, the older version is remembered in the new
+claim's mask (section 3.1), with the rejects that the older claim remembered,
+and a reject of an older version that matches no slot is remembered as well
+(section 5.6). A late registration that finds its version remembered is
+dropped and forgotten, so it does not take REPL (section 5.7, fifth row), and
+REPL stays free for a registered version that is still waiting for its ack.
+The remembered rejects leave with the reject claim, when a registration, an
+ack or a newer claim empties PEND.
 
-One case inside the limit is still open (case C7 of the same document). When
-the rejects of v1 and v3 both overtake their registrations and v2 is
-acknowledged, the late registration of v2 meets the same record as the
-rejected version in C6 and is dropped as well, so the claim of v2 in LIVE is
-never settled and v2 never gets its registered sizes. The record cannot tell
-the two cases apart once the second reject claim has replaced the first.
-Closing it needs room for two reject claims or a stricter limit.
+A reject that finds no reject claim in PEND is not remembered. When an ack,
+fill or cancel claims a version newer than the reject claim, or a claim in
+LIVE is newer than the rejected version, the rejected version's late
+registration therefore takes a free REPL. LIVE then ends right, because the
+claim is newer, but the version that REPL held leaves the record, and later
+fills against it report NOMATCH with their notional. Case C7 with its events
+in sequence order (reject v1, ack v2, reject v3) shows it.
+
+The mask covers the 64 versions below the reject claim. When a new reject
+claim v replaces the claim p, each remembered version moves (v - p) mod 256
+places up the mask, and any that falls past bit 63, p itself included when
+v - p is more than 64, is dropped. The event then reports result LOST in
+place of CLAIMED, and the versions lost lie 65 or more below v. A reject 65
+to 127 versions older than a PEND reject claim cannot be remembered and
+reports LOST as well, with its own version lost. One exactly 128 versions
+away is neither older nor newer and is STALE. For every update with result
+LOST the top makes a REJECT_LOST exception record with the event's number,
+series and version (Quote Acknowledgment Reconciler: Interface, section 5).
+A rejected version that the record could not remember and whose
+registration is still on its way can later take REPL as in case C7 of Quote
+Acknowledgment Reconciler: Models. A reject whose registration has already
+passed can also be remembered, when its version has left the record while
+LIVE holds a claim (case C8 of the same document). Its bit changes no
+resolution, and a later LOST for it loses nothing.
+
+The registration of a rejected version must therefore reach the slice
+before the reject of a version 65 or more newer. This cannot be seen at the
+ports, so the quoting engine keeps the following limit in its place. Each
+version that it registers for a series must be newer than the one that it
+registered before for that series, by at most 4. The registration port, the
+registration queue and the pipeline up to the record hold at most 13
+registrations (``leg_in``, ``leg_mid``, eight queue entries, the dispatch
+register, S0 and S1). Because a leg reaches the exchange only after its
+registration has been taken, every registration still on its way lies
+within 48 versions of the newest registered version, and a reject names a
+registered version. Events have no such limit.
 
 After a core reset the first event loads the expected number whatever its
 number, so events below it that arrive later are repeats. A session that

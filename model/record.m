@@ -30,6 +30,9 @@ const
   FILLS_AHEAD   : true;
   REJECTS_AHEAD : true;
 
+  -- Versions below a reject claim that its mask covers
+  MASK_WIDTH    : 64;
+
   -- A deficit cannot exceed the sum of the quantities in the history, so
   -- the saturation at 65,535 is kept but never reached.
   AMOUNT_MAX  : SIZE_MAX + EVENTS * QTY_MAX;
@@ -65,6 +68,7 @@ type
     live_claim  : boolean;
     repl_claim  : boolean;
     pend_reject : boolean;
+    remembered  : array [index_t] of boolean;
   end;
 
   leg_t : record
@@ -110,12 +114,20 @@ begin
   return (v + 256 - FIRST_VERSION) % 256 + 1;
 end;
 
-function newer(a : version_t; b : version_t) : boolean;
-var
-  distance : 0..255;
+function distance(a : version_t; b : version_t) : version_t;
 begin
-  distance := (a + 256 - b) % 256;
-  return distance >= 1 & distance <= 127;
+  return (a + 256 - b) % 256;
+end;
+
+function newer(a : version_t; b : version_t) : boolean;
+begin
+  return distance(a, b) >= 1 & distance(a, b) <= 127;
+end;
+
+-- The mask of a reject claim p covers the versions 1 to MASK_WIDTH below p.
+function in_mask(p : version_t; v : version_t) : boolean;
+begin
+  return distance(p, v) >= 1 & distance(p, v) <= MASK_WIDTH;
 end;
 
 function less(size : amount_t; qty : amount_t) : amount_t;
@@ -225,10 +237,19 @@ begin
   end;
 end;
 
+procedure forget_all();
+begin
+  for i : index_t do
+    rec.remembered[i] := false;
+  end;
+end;
+
+-- The remembered rejects leave with the reject claim.
 procedure drop_pend();
 begin
   empty(rec.pend);
   rec.pend_reject := false;
+  forget_all();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -256,12 +277,25 @@ begin
   rec.repl_claim := true;
 end;
 
+-- A new claim remembers the old one and its mask, moved up by v - p. A
+-- version that falls out of the mask is lost (result LOST, not checked).
 procedure reject_claim(v : version_t);
 begin
-  if rec.pend.valid & !rec.pend_reject then
-    rec.repl       := rec.pend;
-    rec.repl_claim := false;
+  if rec.pend_reject then
+    rec.remembered[index_of(rec.pend.version)] := true;
+    for i : index_t do
+      if rec.remembered[i] & !in_mask(v, version_of(i)) then
+        rec.remembered[i] := false;
+      end;
+    end;
+  else
+    if rec.pend.valid then
+      rec.repl       := rec.pend;
+      rec.repl_claim := false;
+    end;
+    forget_all();
   end;
+
   undefine rec.pend;
   rec.pend.valid   := true;
   rec.pend.version := v;
@@ -280,15 +314,9 @@ begin
   old_live       := rec.live;
   old_live_claim := rec.live_claim;
 
-  -- A reject claim in PEND goes to LIVE as a claim with no deficit.
-  if matches(rec.pend, v) then
-    if rec.pend_reject then
-      claim_slot(rec.live, v);
-      rec.live_claim := true;
-    else
-      rec.live       := rec.pend;
-      rec.live_claim := false;
-    end;
+  if matches(rec.pend, v) & !rec.pend_reject then
+    rec.live       := rec.pend;
+    rec.live_claim := false;
     repl_takes_newer(old_live, old_live_claim, rec.repl, rec.repl_claim);
     drop_pend();
 
@@ -301,6 +329,7 @@ begin
   elsif matches(rec.live, v) | matches(rec.repl, v) then
     -- STALE
 
+  -- An ack of a reject claim's version is a claim that empties PEND.
   elsif newer_than_held(v) then
     claim(v);
 
@@ -358,6 +387,14 @@ begin
   elsif newer_than_every(v) then
     reject_claim(v);
 
+  -- A registered LIVE shows that every older registration has passed.
+  elsif rec.live.valid & !rec.live_claim & newer(rec.live.version, v) then
+    -- STALE
+
+  elsif rec.pend_reject & in_mask(rec.pend.version, v) then
+    rec.remembered[index_of(v)] := true;
+
+  -- LOST beyond the mask, else STALE
   end;
 end;
 
@@ -390,8 +427,11 @@ begin
       rec.repl       := rec.pend;
       rec.repl_claim := false;
     end;
+    drop_pend();
     leg_slot(rec.pend, i);
-    rec.pend_reject := false;
+
+  elsif rec.pend_reject & rec.remembered[i] then
+    rec.remembered[i] := false;
 
   elsif repl_free(v) then
     leg_slot(rec.repl, i);
@@ -542,6 +582,9 @@ begin
   rec.live_claim  := false;
   rec.repl_claim  := false;
   rec.pend_reject := false;
+  for i : index_t do
+    rec.remembered[i] := false;
+  end;
 
   undefine legs;
   registered     := 0;
@@ -702,6 +745,13 @@ invariant "claim bits only on valid slots"
   (rec.live_claim -> rec.live.valid)
   & (rec.repl_claim -> rec.repl.valid)
   & (rec.pend_reject -> rec.pend.valid);
+
+invariant "remembered versions are rejects in the mask"
+  forall i : index_t do
+    rec.remembered[i] ->
+      rec.pend_reject & in_mask(rec.pend.version, version_of(i))
+      & i <= registered & legs[i].answer = REJECTED
+  endforall;
 
 -- ----------------------------------------------------------------------------
 -- Data
