@@ -41,9 +41,10 @@ step top_layout     make top-final THREADS="$threads"
 # Sign-off command
 # ----------------------------------------------------------------------------
 
-# The top's levels check reads the slice's run from its default folder
-step slice_signoff  signoff run signoff/qar_slice.toml -j "$threads" --record
-step top_signoff    signoff run signoff/qar_top.toml -j "$threads" --record
+# The top's levels check reads the slice's run from its default folder. The
+# record check compares with runs/signoff.csv, which make record renews.
+step slice_signoff  signoff run signoff/qar_slice.toml -j "$threads"
+step top_signoff    signoff run signoff/qar_top.toml -j "$threads"
 
 # ----------------------------------------------------------------------------
 # Own checks
