@@ -76,7 +76,12 @@ add_pdn_stripe -grid core -layer M9 -width $wide -pitch $m9_pitch \
 # 14 on V8). Three by three cuts a crossing carry the current: about
 # 0.3 mA a crossing on V7 over a slice and 2 mA on V8 under a bump, through
 # 0.9 and 0.7 ohm.
-add_pdn_connect -grid core -layers {M1 M2}
+#
+# The rails overlap along their whole length, and at the smallest cut pitch
+# the connection held 4.2 million cuts, two thirds of the router's fixed
+# shapes and a checker's memory in each of its workers. Four times that pitch
+# still puts a cut every 0.144 um on each rail.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.144 0.144}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -max_rows 3 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 3 -max_columns 3

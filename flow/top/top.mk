@@ -93,7 +93,8 @@ $(TOP_OUT)/hash/cts: FORCE | $(TOP_OUT)/place.odb
 	  flow/top/hold_cells.tcl
 
 $(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
-	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl flow/top/hold_cells.tcl
+	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl flow/top/hold_cells.tcl \
+	  flow/top/route_guard.sh
 
 # The ECO stage reads the router's markers, the extracted parasitics and
 # both modes' constraints too
@@ -151,8 +152,20 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
 	$(call top_openroad,cts)
 	$(call top_openroad,cts_check)
 
+# The router runs at a pinned thread count, so that its result repeats
+# whatever THREADS says. Its memory peaks in the first stubborn tiles pass,
+# where every worker of a batch keeps its checker until the batch ends; run
+# 13 read 38.7 GB there at twelve threads, with 4.2 million M1-M2 grid cuts.
+# The stage does not start with less than TOP_ROUTE_MEMORY_GB available and
+# stops itself before the machine runs out.
+TOP_ROUTE_THREADS   := 12
+TOP_ROUTE_MEMORY_GB ?= 40
+
 $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
-	$(call top_openroad,route)
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) flow/top/route_guard.sh \
+	  $(TOP_OUT)/logs/route.log $(TOP_OUT)/reports/route_memory.rpt $(TOP_ROUTE_MEMORY_GB) \
+	  -- openroad -no_init -exit flow/top/route.tcl || { tail -n 30 $(TOP_OUT)/logs/route.log; rm -f $@; exit 1; }
 
 # The ECO stage changes no wire. It removes the grid's via stacks at the
 # router's markers and swaps threshold voltage flavors at SS, takes swaps
