@@ -105,6 +105,14 @@ proc position_gate {port} {
   stop "no scan_en gate on the way back from [get_full_name $port]"
 }
 
+# The slice instance that holds a leaf pin, or top
+proc pin_level {pin} {
+  if {[regexp {^(g_slice\[\d+\]\.u_slice)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
 proc note {channel label value} {
   set text [format "%-36s %s" $label $value]
   puts $text
@@ -149,7 +157,7 @@ if {[info exists ::env(FLAT_TABLE)]} {
   set timing_keys {
     "check" "worst slack (ps)" "total negative slack (ps)"
     "violating endpoints" "max slew violations" "max capacitance violations"
-    "max fanout violations" "registers without a rising clock"
+    "max fanout violations" "level boundary violations" "registers without a rising clock"
     "elapsed (s)" "memory (MiB)" "result"
   }
   set rows {}
@@ -203,9 +211,9 @@ if {[info exists ::env(FLAT_TABLE)]} {
   set table [open $out/summary.rpt w]
   puts $table "Flat timing of qar_top with its slices"
   puts $table ""
-  set format "%-10s %-6s %11s %13s %10s %6s %6s %7s %8s %9s %10s %s"
+  set format "%-10s %-6s %11s %13s %10s %6s %6s %7s %9s %8s %9s %10s %s"
   puts $table [format $format session check "worst (ps)" "TNS (ps)" violators \
-    slew cap fanout "no rise" "time (s)" "mem (MiB)" result]
+    slew cap fanout boundary "no rise" "time (s)" "mem (MiB)" result]
   foreach row $rows {
     puts $table [format $format {*}$row]
   }
@@ -480,6 +488,7 @@ if {[catch {
     stop "report_check_types: $result"
   }
   set rule_violations {slew 0 capacitance 0 fanout 0}
+  set violations {}
   set rule ""
   foreach text [split $rules \n] {
     if {[regexp {^max (slew|capacitance|fanout)$} $text -> rule]} {
@@ -488,11 +497,132 @@ if {[catch {
     if {[string trim $text] eq "" || [regexp {^Pin +Limit} $text] || [regexp {^-+$} $text]} {
       continue
     }
-    if {$rule ne "" && [regexp {\(VIOLATED\)$} $text]} {
+    if {$rule ne "" && [regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $text -> name limit value]} {
       dict incr rule_violations $rule
+      if {$rule ne "fanout"} {
+        lappend violations [list $rule $name $limit $value]
+      }
       continue
     }
     stop "report_check_types: unparsed line: $text"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Nets across the level boundary
+  # ----------------------------------------------------------------------------
+
+  # Neither level checks these nets. The slice's own run drives its ports
+  # from the budget's BUFx2 or BUFx4 with no wire and loads them with 10 fF,
+  # and the slice's timing views give the top no slew or capacitance limit
+  # at a slice pin. Every leaf pin and top port on a net that reaches a
+  # slice pin is therefore kept here with the net's crossing.
+  set crossing_of_pin {}
+  set crossing_nets {}
+  set open_slice_pins 0
+  foreach cell [get_cells -filter "ref_name == qar_slice" *] {
+    set slice_pins [get_pins -quiet -of_objects $cell]
+    if {$slice_pins eq ""} {
+      stop "slice [get_full_name $cell] has no pins"
+    }
+    foreach slice_pin $slice_pins {
+      set net [get_nets -quiet -of_objects $slice_pin]
+      if {$net eq "" || $net eq "NULL"} {
+        incr open_slice_pins
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {[dict exists $crossing_nets $net_name]} {
+        continue
+      }
+
+      set drivers {}
+      set leaves {}
+      set pins [$net connected_pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_hierarchical]} {
+          continue
+        }
+        lappend leaves $pin
+        set direction [get_property $pin direction]
+        if {[$pin is_top_level_port] ? $direction eq "input" : $direction eq "output"} {
+          lappend drivers $pin
+        }
+      }
+      $pins finish
+      if {[llength $drivers] != 1} {
+        stop "net $net_name at slice pin [get_full_name $slice_pin] has [llength $drivers] drivers"
+      }
+
+      set driver_level [pin_level [lindex $drivers 0]]
+      set crossing top-to-slice
+      if {$driver_level ne "top"} {
+        set crossing slice-to-top
+        foreach pin $leaves {
+          set level [pin_level $pin]
+          if {$level ne "top" && $level ne $driver_level} {
+            set crossing slice-to-slice
+          }
+        }
+      }
+      dict set crossing_nets $net_name $crossing
+      foreach pin $leaves {
+        dict set crossing_of_pin [get_full_name $pin] $crossing
+      }
+    }
+  }
+  if {[dict size $crossing_nets] == 0} {
+    stop "no net reaches a slice pin"
+  }
+
+  # Each violation goes to its net's crossing, or else to where the pin is.
+  set places {top-to-slice slice-to-top slice-to-slice in-slice in-top macro-pin clock}
+  set place_counts {}
+  set place_worst {}
+  foreach violation $violations {
+    lassign $violation rule name limit value
+    if {[dict exists $crossing_of_pin $name]} {
+      set place [dict get $crossing_of_pin $name]
+    } else {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+        set pin [sta::get_port_pin [get_ports $name]]
+      }
+      if {$pin eq ""} {
+        stop "report_check_types: cannot find pin $name"
+      }
+      if {[$pin is_top_level_port]} {
+        set place in-top
+      } elseif {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+        set place macro-pin
+      } elseif {[sta::is_clock $pin]} {
+        set place clock
+      } elseif {[pin_level $pin] ne "top"} {
+        set place in-slice
+      } else {
+        set place in-top
+      }
+    }
+    set key [list $rule $place]
+    dict incr place_counts $key
+    set excess [expr {$value - $limit}]
+    if {![dict exists $place_worst $key] || $excess > [lindex [dict get $place_worst $key] 0]} {
+      dict set place_worst $key [list $excess $name $value $limit]
+    }
+  }
+
+  set boundary_violations 0
+  foreach rule {slew capacitance} {
+    foreach place {top-to-slice slice-to-top slice-to-slice} {
+      set key [list $rule $place]
+      if {![dict exists $place_counts $key]} {
+        continue
+      }
+      set count [dict get $place_counts $key]
+      incr boundary_violations $count
+      lassign [dict get $place_worst $key] excess name value limit
+      fail "$count max $rule violations on nets $place, worst $value against $limit at $name"
+    }
   }
 
   if {![string is double -strict $worst] || $worst > 1e20} {
@@ -582,7 +712,29 @@ if {[catch {
   note $summary "max slew violations" [dict get $rule_violations slew]
   note $summary "max capacitance violations" [dict get $rule_violations capacitance]
   note $summary "max fanout violations" [dict get $rule_violations fanout]
+  note $summary "nets across a level boundary" [dict size $crossing_nets]
+  note $summary "slice pins without a net" $open_slice_pins
+  note $summary "level boundary violations" $boundary_violations
   note $summary "registers without a rising clock" $edgeless
+  puts $summary ""
+
+  # Only the boundary rows are judged, above; the others are for reading.
+  puts $summary "Slew and capacitance violators by place"
+  set format "%-12s %-15s %6s %9s %9s  %s"
+  puts $summary [format $format rule place count "worst" limit pin]
+  foreach rule {slew capacitance} {
+    foreach place $places {
+      set key [list $rule $place]
+      if {![dict exists $place_counts $key]} {
+        set text [format $format $rule $place 0 - - -]
+      } else {
+        lassign [dict get $place_worst $key] excess name value limit
+        set text [format $format $rule $place [dict get $place_counts $key] $value $limit $name]
+      }
+      puts $text
+      puts $summary $text
+    }
+  }
   puts $summary ""
 
   set late_early [dict get {max late min early} $check]
