@@ -87,3 +87,10 @@ check-bad-inputs: $(CHECK_SLICE_DB) $(CHECK_SLICE_NETLIST)
 	VT_INPUT=tests/cases/vt_unparsed.v \
 	  $(CHECK_EXPECT) vt_unparsed $(CHECK_CASES)/vt_unparsed.log fail "cannot parse statement" -- \
 	  $(CHECK_RUN) scripts/check_vt_share.tcl
+	$(CHECK_EXPECT) route_memory_short $(CHECK_CASES)/route_memory_short.log fail "route: not started" -- \
+	  flow/top/route_guard.sh $(CHECK_CASES)/route_short.log $(CHECK_CASES)/route_short.rpt 100000 -- true
+	ROUTE_GUARD_FLOOR_GB=100000 \
+	  $(CHECK_EXPECT) route_memory_floor $(CHECK_CASES)/route_memory_floor.log fail "route: stopped" -- \
+	  flow/top/route_guard.sh $(CHECK_CASES)/route_floor.log $(CHECK_CASES)/route_floor.rpt 1 -- sleep 60
+	$(CHECK_EXPECT) route_memory_good $(CHECK_CASES)/route_memory_good.log pass "router peak resident" -- \
+	  bash -c 'flow/top/route_guard.sh $(CHECK_CASES)/route_good.log $(CHECK_CASES)/route_good.rpt 1 -- true && cat $(CHECK_CASES)/route_good.rpt'

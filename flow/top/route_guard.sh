@@ -27,7 +27,9 @@ if [ "$start_kb" -lt "$needed_kb" ]; then
   exit 1
 fi
 
-# Router in the background, sampled every 15 s
+# Router in the background, sampled every 15 s. ROUTE_GUARD_FLOOR_GB sets
+# the free memory at which it is stopped.
+floor_kb_limit=$(( ${ROUTE_GUARD_FLOOR_GB:-1} * 1024 * 1024 ))
 "$@" > "$log" 2>&1 &
 pid=$!
 peak_kb=0
@@ -42,7 +44,7 @@ while kill -0 "$pid" 2> /dev/null; do
   [ "$free_kb" -lt "$floor_kb" ] && floor_kb=$free_kb
 
   # The kernel would otherwise stop whichever process it picks
-  if [ "$free_kb" -lt 1048576 ]; then
+  if [ "$free_kb" -lt "$floor_kb_limit" ]; then
     stopped=1
     pkill -TERM -P "$pid"
     kill -TERM "$pid"
@@ -62,7 +64,7 @@ status=$?
 } > "$report"
 
 if [ "$stopped" -eq 1 ]; then
-  echo "route: stopped, less than 1 GB of memory was left (router peak in $report)" | tee -a "$report" >&2
+  echo "route: stopped, less than ${ROUTE_GUARD_FLOOR_GB:-1} GB of memory was left (router peak in $report)" | tee -a "$report" >&2
   exit 1
 fi
 exit "$status"
