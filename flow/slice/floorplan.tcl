@@ -50,19 +50,25 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
 }
 
-# Core of the macros and 1.25 times the synthesized cells at 53%, 2:1
-# The height steps by 2.16 um (eight rows, 45 M4 tracks), so that a mirrored
-# slice stays on the row and track grid. The core is set in by four rows,
-# because rails on the outline lose their vias (PDN-0195).
+# Outline, frozen at RTL freeze
+# The rule that sized it (the macros and 1.25 times the synthesized cells at
+# 53%, 2:1) gave 125.28 x 62.64 um for the netlist of the freeze, and the
+# outline stays there whatever the netlist now gives, since the top's
+# database and the partition's pins rest on it. The rule's figure for this
+# netlist is still reported. The height steps by 2.16 um (eight rows, 45 M4
+# tracks), so that a mirrored slice stays on the row and track grid. The
+# core is set in by four rows, because rails on the outline lose their vias
+# (PDN-0195).
 set utilization 0.53
 set cell_growth 1.25
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
 set height_step 2.16
 set margin 1.08
-set height $height_step
-while {(2 * $height - 2 * $margin) * ($height - 2 * $margin) < $core_area} {
-  set height [expr {$height + $height_step}]
+set rule_height $height_step
+while {(2 * $rule_height - 2 * $margin) * ($rule_height - 2 * $margin) < $core_area} {
+  set rule_height [expr {$rule_height + $height_step}]
 }
+set height 62.64
 set width [expr {2.0 * $height}]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -217,6 +223,7 @@ set report [open $build/reports/floorplan.rpt w]
 puts $report [format "%-28s %10.1f um2" "macro area" $macro_area]
 puts $report [format "%-28s %10.1f um2" "synthesized cell area" $cell_area]
 puts $report [format "%-28s %10.1f um2" "core area, sizing rule" $core_area]
+puts $report [format "%-28s %10.3f x %.3f um" "outline, sizing rule" [expr {2.0 * $rule_height}] $rule_height]
 puts $report [format "%-28s %10.3f x %.3f um" "outline" $width $height]
 puts $report [format "%-28s %10.3f x %.3f um" "core" [expr {$width - 2 * $margin}] [expr {$height - 2 * $margin}]]
 puts $report [format "%-28s %10d" "scan flops" $swapped]
