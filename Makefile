@@ -33,7 +33,7 @@ FORCE:
 -include scripts/flat_timing.mk
 -include scripts/slice_budgets.mk
 
-.PHONY: ci model test-c6 test-c7
+.PHONY: ci model test-c6 test-c7 test-records
 
 ci:
 	bash scripts/ci.sh
@@ -47,6 +47,16 @@ test-c6:
 
 test-c7:
 	bash scripts/test_record_case.sh c7
+
+# Every directed record case: C6, C7 and the cases of the review of the
+# remembered rejects (design review, section 4)
+RECORD_CASES := c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9
+
+test-records:
+	@failed=0; for name in $(RECORD_CASES); do \
+	  bash scripts/test_record_case.sh $$name > $(BUILD)/test_$$name.log 2>&1 \
+	    && echo "case $$name: pass" || { echo "case $$name: FAIL ($(BUILD)/test_$$name.log)"; failed=1; }; \
+	done; exit $$failed
 
 # Rebuilds every level to GDS and runs the sign-off command and the own
 # checks. It takes hours and runs outside CI.

@@ -124,35 +124,35 @@ C6 and C7 among them, gave the right end state.
 ====== ========================================= ======== ============================================ ==================================
 Item   Failing case                              Severity Fix                                          Covered by
 ====== ========================================= ======== ============================================ ==================================
-R3-1   legs sent to the exchange before their    serious  a version counts as registered once the      COVER_R3_1
-       registration is taken: 18 registrations            registration port takes it, and a leg must
-       of one series in flight, v0 leaves the             not be sent before then (section 5.8,
+R3-1   legs sent to the exchange before their    serious  a version counts as registered once the      ``make test-records`` case r3_1,
+       registration is taken: 18 registrations            registration port takes it, and a leg must   bench check COVER_R3_1 in every
+       of one series in flight, v0 leaves the             not be sent before then (section 5.8,        run
        mask and C7 returns                                interface section 4)
-R3-2   reject v1, ack v2, reject v3 in sequence  moderate accepted as a limit of the record and stated COVER_R3_2
+R3-2   reject v1, ack v2, reject v3 in sequence  moderate accepted as a limit of the record and stated ``make test-records`` case r3_2
        order: the ack claims LIVE and drops the           in section 5.8: LIVE ends right, and the
        mask, so v1's registration takes REPL              version that REPL held reports NOMATCH with
        and pushes out v0, whose later fill                its notional
        reports NOMATCH
-R3-3   ack of the version that PEND holds as a   moderate a reject claim matches no ack, fill or       COVER_R3_3
+R3-3   ack of the version that PEND holds as a   moderate a reject claim matches no ack, fill or       ``make test-records`` case r3_3
        reject claim: the ack table and its note           cancel, so the ack is a claim (CLAIMED, slot
        disagree, result and slot undefined                0, remaining 0)
-R3-4   REJECT_LOST gives the new claim's         moderate section 5.8 states that the versions lost    COVER_R3_4
-       version, not the versions lost                     lie 65 or more below it; LOST and CLAIMED
-                                                          are defined for the new rows
-R3-5   whether a reject claim counts as a slot   minor    stated in section 5.3: it counts in every    COVER_R3_5
+R3-4   REJECT_LOST gives the new claim's         moderate section 5.8 states that the versions lost    ``make test-records`` case r3_4,
+       version, not the versions lost                     lie 65 or more below it; LOST and CLAIMED    mask sweep in bench run
+                                                          are defined for the new rows                 ``test=acks``
+R3-5   whether a reject claim counts as a slot   minor    stated in section 5.3: it counts in every    ``make test-records`` case r3_5
        for rejects and registrations is left              test but the claim test of an ack, fill or
        to inference                                       cancel
-R3-6   a late reject older than a settled LIVE   minor    a reject older than a registered LIVE is     COVER_R3_6
-       reports LOST though nothing is lost                STALE (section 5.6, third row); one exactly
+R3-6   a late reject older than a settled LIVE   minor    a reject older than a registered LIVE is     ``make test-records`` case r3_6
+       reports LOST though nothing is lost                STALE (section 5.6, fifth row); one exactly
                                                           128 away is STALE
-R3-7   mask index and shift not stated modulo    minor    both are taken modulo 256 (sections 3.1 and  COVER_R3_7
+R3-7   mask index and shift not stated modulo    minor    both are taken modulo 256 (sections 3.1 and  ``make test-records`` case r3_7
        256; across the wrap a plain                       5.8)
        subtraction gives a negative shift
 R3-8   the engine's limits stated twice, in      minor    stated once in section 5.8 and cited by the  specification and interface text;
        different forms; a LOST update not said            interface; an answer counts whatever its     no LOST counter was added, so a
        to be an answer; no counter of LOST                result                                       dropped REJECT_LOST shows only in
                                                                                                        EXC_DROPS
-R3-9   ``repl_by`` stays set after the version   minor    a reject of a registered PEND and a          COVER_R3_9
+R3-9   ``repl_by`` stays set after the version   minor    a reject of a registered PEND and a          ``make test-records`` case r3_9
        that displaced REPL is rejected                    registration that finds its reject claim
                                                           clear ``repl_by``
 ====== ========================================= ======== ============================================ ==================================

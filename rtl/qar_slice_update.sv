@@ -135,6 +135,40 @@ module qar_slice_update (
   assign duplicate              = op_repeat & sequence_valid & ~sequence_above;
 
   // --------------------------------------------------------------------------
+  // Remembered rejects
+  // --------------------------------------------------------------------------
+
+  // A PEND reject claim p keeps a mask in its slot bits [71:8], bit i for
+  // version p - 1 - i. One difference, version less p, gives both the shift
+  // of a newer claim and the bit of an older version, which is its inverse.
+  logic [63:0]  reject_mask;
+  logic [7:0]   pend_distance;
+  logic [7:0]   shift;
+  logic [127:0] mask_moved;
+  logic [63:0]  claim_mask;
+  logic         claim_drops;
+  logic [5:0]   older_bit;
+  logic         older_than_pend;
+  logic         in_window;
+  logic [63:0]  older_select;
+  logic [63:0]  older_lookup;
+  logic         older_remembered;
+
+  assign reject_mask   = pend[71:8];
+  assign pend_distance = version - pend[7:0];
+  assign shift         = pend_distance - 8'd1;
+  assign mask_moved    = {63'd0, reject_mask, 1'b1} << shift[5:0];
+  assign claim_mask    = {64{pend_reject & ~shift[7] & ~shift[6]}} & mask_moved[63:0];
+  assign claim_drops   = pend_reject & (shift[6] | (|mask_moved[127:64]));
+
+  assign older_bit        = ~pend_distance[5:0];
+  assign older_than_pend  = pend_reject & pend_distance[7] & (|pend_distance[6:0]);
+  assign in_window        = pend_distance[6];
+  assign older_select     = 64'd1 << older_bit;
+  assign older_lookup     = reject_mask >> older_bit;
+  assign older_remembered = older_lookup[0];
+
+  // --------------------------------------------------------------------------
   // Size arithmetic
   // --------------------------------------------------------------------------
 
@@ -263,14 +297,14 @@ module qar_slice_update (
   logic ack_pend;
   logic ack_swap;
 
-  assign ack_pend = op_ack & pend_match;
+  assign ack_pend = op_ack & pend_match & ~pend_reject;
   assign ack_swap = op_ack & repl_swappable;
 
   // Claims
   logic claim;
   logic reject_claim;
 
-  assign claim        = ((op_ack & ~pend_match) | fill_cancel) & newer_than_held;
+  assign claim        = ((op_ack & ~ack_pend) | fill_cancel) & newer_than_held;
   assign reject_claim = op_reject & newer_than_all;
 
   // Fill and cancel
@@ -299,12 +333,26 @@ module qar_slice_update (
   assign reject_pend = op_reject & pend_match & ~pend_reject;
   assign reject_repl = op_reject & repl_swappable;
 
+  // Reject of a version older than a PEND reject claim
+  logic reject_remember;
+  logic reject_unheld;
+
+  // A reject older than a registered LIVE is stale, since every older
+  // registration has arrived.
+  logic reject_older;
+
+  assign reject_older    = op_reject & ~any_match & older_than_pend & ~(older_than_live & ~live_claim);
+  assign reject_remember = reject_older & in_window;
+  assign reject_unheld   = reject_older & ~in_window;
+
   // Registration
   logic register_live;
   logic register_repl;
   logic register_drop;
   logic register_pend;
   logic register_late;
+  logic register_older;
+  logic register_forget;
   logic fill_late;
   logic repl_free;
 
@@ -316,7 +364,10 @@ module qar_slice_update (
   // that is older than both the arrival and LIVE. A REPL newer than LIVE is
   // still waiting for its ack and must stay.
   assign repl_free     = ~repl_valid | (newer_than_repl & live_valid & live_newer_than_repl);
-  assign register_late = op_register & ~any_match & ~newer_than_all & repl_free;
+  assign register_older  = op_register & ~any_match & older_than_pend & in_window;
+  assign register_forget = register_older & older_remembered;
+  assign register_late   = op_register & ~any_match & ~newer_than_all & repl_free
+                         & ~register_forget;
 
   // A fill or cancel of an older version that left the record, or whose
   // registration is still on its way, claims REPL, so that the registration
@@ -379,10 +430,18 @@ module qar_slice_update (
                                    | (~pend_reject & op_reject)
                                    | (pend_reject & op_register)));
 
-  assign pend_settled = ({72{pend_kept}} & pend)
+  logic [63:0] mask_kept;
+
+  // Clearing the bit of an older registration needs no lookup, as a bit
+  // that is clear stays clear.
+  assign mask_kept = (reject_mask | (older_select & {64{reject_remember}}))
+                   & ~(older_select & {64{register_older}});
+
+  assign pend_settled = ({72{pend_kept}} & {mask_kept, pend[7:0]})
                       | ({72{pend_draw}} & pend_drawn_slot);
 
-  assign pend_fresh = {72{op_reject | op_register}} & op_slot;
+  assign pend_fresh = ({72{op_register}} & op_slot)
+                    | ({72{op_reject}}   & {claim_mask, op_slot[7:0]});
 
   assign pend_next = newer_than_all ? pend_fresh : pend_settled;
 
@@ -398,7 +457,8 @@ module qar_slice_update (
   assign newer_of_live_repl = keep_live_in_repl ? live : repl;
 
   assign repl_arithmetic_hit = repl_match & (fill_cancel | (op_register & repl_claim));
-  assign repl_late_fill      = (op_register | fill_cancel) & ~any_match & repl_free;
+  assign repl_late_fill      = (op_register | fill_cancel) & ~any_match & repl_free
+                             & ~register_forget;
   assign repl_kept           = ~(ack_pend | ack_swap | reject_repl | repl_arithmetic_hit | repl_late_fill);
 
   assign repl_settled = ({72{repl_kept}}           & repl)
@@ -432,10 +492,9 @@ module qar_slice_update (
   assign pend_refilled = reject_claim | register_pend;
   assign repl_replaced = pend_to_repl | live_to_repl | register_late | fill_late | reject_repl;
   assign repl_by_set   = (reject_claim | register_pend) & pend_registered;
-  assign repl_by_clear = ack_pend | ack_swap | claim | register_late | fill_late;
+  assign repl_by_clear = ack_pend | ack_swap | claim | register_late | fill_late
+                       | reject_pend | register_drop;
 
-  // An acked reject claim keeps its claim bit in LIVE, so that the
-  // registration still fills in its prices and sizes.
   logic live_valid_next;
   logic pend_valid_next;
   logic repl_valid_next;
@@ -458,7 +517,6 @@ module qar_slice_update (
   assign repl_by_next = (repl_by & ~repl_by_clear) | repl_by_set;
 
   assign live_claim_next = (live_claim & ~(ack_pend | ack_swap | claim | register_live))
-                         | (ack_pend & pend_reject)
                          | claim;
 
   assign repl_claim_next = (repl_claim & ~(repl_replaced | register_repl))
@@ -493,13 +551,13 @@ module qar_slice_update (
   // --------------------------------------------------------------------------
 
   // Reported slot
-  // A PEND reject claim is no match for a fill or a cancel.
+  // A PEND reject claim is no match for an ack, a fill or a cancel.
   logic matched_live;
   logic matched_pend;
   logic matched_repl;
 
   assign matched_live = live_match;
-  assign matched_pend = pend_match & ~(fill_cancel & pend_reject);
+  assign matched_pend = pend_match & ~((op_ack | fill_cancel) & pend_reject);
   assign matched_repl = repl_match;
 
   assign slot = {2{~duplicate}} & {matched_pend | matched_repl, matched_live | matched_repl};
@@ -529,7 +587,7 @@ module qar_slice_update (
 
   assign status_kind = op_ack | op_reject;
   assign report_live = status_kind & live_match & ~live_claim;
-  assign report_pend = ack_pend & ~pend_reject;
+  assign report_pend = ack_pend;
   assign report_repl = (status_kind & repl_match & ~repl_swappable & ~repl_claim) | ack_swap;
 
   assign remaining = {16{~duplicate}} & (({16{live_draw}}   & live_reduced)
@@ -540,8 +598,14 @@ module qar_slice_update (
                                        | ({16{report_repl}} & repl_size));
 
   // Result code
+  // An ack sees a PEND reject claim as no slot
+  logic held_match;
+
+  assign held_match = live_match | repl_match | (pend_match & ~pend_reject);
+
   logic overfill;
   logic claimed;
+  logic lost;
   logic stale;
   logic nomatch;
 
@@ -549,18 +613,21 @@ module qar_slice_update (
                   | (pend_draw & (pend_bid_short | pend_ask_short))
                   | (repl_draw & (repl_bid_short | repl_ask_short));
 
-  assign claimed = claim | reject_claim | live_grow | repl_grow | fill_late;
+  assign claimed = claim | reject_claim | reject_remember | live_grow | repl_grow | fill_late;
+  assign lost    = (reject_claim & claim_drops) | reject_unheld;
 
-  assign stale = (op_ack & ~ack_pend & ~ack_swap & (any_match | older_than_live))
-               | (op_reject & ~reject_pend & ~reject_repl & ~reject_claim);
+  assign stale = (op_ack & ~ack_pend & ~ack_swap & (held_match | older_than_live))
+               | (op_reject & ~reject_pend & ~reject_repl & ~reject_claim
+                  & ~reject_remember & ~reject_unheld);
 
   assign nomatch = (fill_cancel & ~live_hit & ~pend_hit & ~repl_hit & ~claim & ~fill_late)
-                 | (op_ack & ~any_match & ~newer_than_held & ~older_than_live);
+                 | (op_ack & ~held_match & ~newer_than_held & ~older_than_live);
 
-  // Codes: 0 APPLIED, 1 OVERFILL, 2 NOMATCH, 3 STALE, 4 DUPLICATE, 5 CLAIMED
-  assign result = {duplicate | claimed,
-                   ~duplicate & (nomatch | stale),
-                   ~duplicate & (overfill | stale | claimed)};
+  // Codes: 0 APPLIED, 1 OVERFILL, 2 NOMATCH, 3 STALE, 4 DUPLICATE, 5 CLAIMED,
+  // 6 LOST
+  assign result = {duplicate | claimed | lost,
+                   ~duplicate & (nomatch | stale | lost),
+                   ~duplicate & (overfill | stale | (claimed & ~lost))};
 
   // Price check
   // A fill that draws on a registered slot is compared with that slot's

@@ -43,6 +43,7 @@ module qar_top #(
 
   localparam logic [2:0] RESULT_OVERFILL  = 3'd1;
   localparam logic [2:0] RESULT_DUPLICATE = 3'd4;
+  localparam logic [2:0] RESULT_LOST      = 3'd6;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -330,6 +331,7 @@ module qar_top #(
   logic [159:0] pos_out_data;
   logic         pos_out_duplicate;
   logic         pos_out_overfill;
+  logic         pos_out_lost;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -337,11 +339,13 @@ module qar_top #(
       pos_out_data     <= '0;
       pos_out_duplicate <= 1'b0;
       pos_out_overfill  <= 1'b0;
+      pos_out_lost      <= 1'b0;
     end else begin
       pos_out_valid    <= chain_valid[0];
       pos_out_data     <= chain_data[0];
       pos_out_duplicate <= chain_valid[0] && chain_data[0][2:0] == RESULT_DUPLICATE;
       pos_out_overfill  <= chain_valid[0] && chain_data[0][2:0] == RESULT_OVERFILL;
+      pos_out_lost      <= chain_valid[0] && chain_data[0][2:0] == RESULT_LOST;
     end
   end
 
@@ -354,17 +358,26 @@ module qar_top #(
 
   // Repeated once on the way east, as the counters are two cycles of wire
   // away from the west edge
-  logic count_duplicate_mid;
-  logic count_overfill_mid;
+  logic        count_duplicate_mid;
+  logic        count_overfill_mid;
+  logic        lost_mid;
+  logic [50:0] lost_mid_fields;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       count_duplicate_mid <= 1'b0;
       count_overfill_mid  <= 1'b0;
+      lost_mid            <= 1'b0;
     end else begin
       count_duplicate_mid <= pos_out_duplicate;
       count_overfill_mid  <= pos_out_overfill;
+      lost_mid            <= pos_out_lost;
     end
+  end
+
+  // Sequence number, version and series of a reject that the record lost
+  always_ff @(posedge clk) begin
+    lost_mid_fields <= {pos_out_data[60:29], pos_out_data[28:21], pos_out_data[20:10]};
   end
 
   // --------------------------------------------------------------------------
@@ -389,6 +402,8 @@ module qar_top #(
     .ev_fields    (op_ev_data[52:0]),
     .leg_no_slice (leg_no_slice),
     .leg_record   (leg_record),
+    .pos_lost     (lost_mid),
+    .lost_fields  (lost_mid_fields),
     .record_valid (exc_record_valid),
     .record_data  (exc_record_data),
     .record_extra (exc_record_extra)

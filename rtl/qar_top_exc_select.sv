@@ -18,6 +18,8 @@ module qar_top_exc_select (
 
   input  logic        leg_no_slice,
   input  logic [47:0] leg_record,
+  input  logic        pos_lost,
+  input  logic [50:0] lost_fields,
 
   output logic        record_valid,
   output logic [63:0] record_data,
@@ -26,6 +28,7 @@ module qar_top_exc_select (
 
   localparam logic [3:0] CODE_EVENT_NO_SLICE = 4'd4;
   localparam logic [3:0] CODE_LEG_NO_SLICE   = 4'd5;
+  localparam logic [3:0] CODE_REJECT_LOST    = 4'd6;
 
   // --------------------------------------------------------------------------
   // Capture of the candidates
@@ -41,10 +44,12 @@ module qar_top_exc_select (
   logic [52:0] ev_fields_taken;
   logic        leg_taken;
   logic [47:0] leg_record_taken;
+  logic        lost_taken;
+  logic [50:0] lost_fields_taken;
   logic        any_input;
   logic        capture_clk;
 
-  assign any_input = seq_valid || ev_no_slice || leg_no_slice;
+  assign any_input = seq_valid || ev_no_slice || leg_no_slice || pos_lost;
 
   qar_clock_gate u_capture_gate (
     .clk         (clk),
@@ -59,6 +64,7 @@ module qar_top_exc_select (
     seq_last_taken   <= seq_last;
     ev_fields_taken  <= ev_fields;
     leg_record_taken <= leg_record;
+    lost_fields_taken <= lost_fields;
   end
 
   always_ff @(posedge clk) begin
@@ -66,10 +72,12 @@ module qar_top_exc_select (
       seq_taken <= 1'b0;
       ev_taken  <= 1'b0;
       leg_taken <= 1'b0;
+      lost_taken <= 1'b0;
     end else begin
       seq_taken <= seq_valid;
       ev_taken  <= ev_no_slice;
       leg_taken <= leg_no_slice;
+      lost_taken <= pos_lost;
     end
   end
 
@@ -90,31 +98,37 @@ module qar_top_exc_select (
   logic [63:0] seq_record;
   logic [63:0] ev_record;
   logic [63:0] leg_record_data;
+  logic [63:0] lost_record;
 
   assign seq_record      = {count, seq_first_taken, 2'b00, seq_code_taken};
   assign ev_record       = {7'd0, ev_fields_taken[1:0], ev_fields_taken[20:13], ev_fields_taken[12:2],
                             ev_fields_taken[52:21], CODE_EVENT_NO_SLICE};
   assign leg_record_data = {12'd0, leg_record_taken, CODE_LEG_NO_SLICE};
+  assign lost_record     = {9'd0, lost_fields_taken[18:11], lost_fields_taken[10:0],
+                            lost_fields_taken[50:19], CODE_REJECT_LOST};
 
   // --------------------------------------------------------------------------
   // Priority and drops
   // --------------------------------------------------------------------------
 
   logic        any;
-  logic [1:0]  made;
+  logic [2:0]  made;
   logic        record_clk;
   logic [63:0] record_next;
 
-  assign any  = seq_taken || ev_taken || leg_taken;
-  assign made = {1'b0, seq_taken} + {1'b0, ev_taken} + {1'b0, leg_taken};
+  assign any  = seq_taken || ev_taken || leg_taken || lost_taken;
+  assign made = {2'b0, seq_taken} + {2'b0, ev_taken} + {2'b0, leg_taken}
+              + {2'b0, lost_taken};
 
   always_comb begin
     if (seq_taken) begin
       record_next = seq_record;
     end else if (ev_taken) begin
       record_next = ev_record;
-    end else begin
+    end else if (leg_taken) begin
       record_next = leg_record_data;
+    end else begin
+      record_next = lost_record;
     end
   end
 
@@ -135,7 +149,7 @@ module qar_top_exc_select (
       record_extra <= 2'd0;
     end else begin
       record_valid <= any;
-      record_extra <= any ? made - 2'd1 : 2'd0;
+      record_extra <= any ? 2'(made - 3'd1) : 2'd0;
     end
   end
 

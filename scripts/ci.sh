@@ -51,9 +51,8 @@ step scan_slice     make build/qar_slice/place.v check-scan-slice check-scan-bad
 step scan_hop       make build/qar_slice/place.v check-scan-hop-slice check-scan-hop-top check-scan-hop-bad \
                       HOP_SLICE_NETLIST=build/qar_slice/place.v HOP_TOP_NETLIST=build/qar_top/synth.v
 
-# Directed tests of the record model's cases C6 and C7
-step record_c6      bash scripts/test_record_case.sh c6
-step record_c7      bash scripts/test_record_case.sh c7
+# Directed record cases: C6, C7 and the review cases of the remembered rejects
+step record_cases   make test-records
 
 # Own checks of floorplan, scan and threshold-voltage targets
 step floorplan      make check-floorplan-slice check-vt-slice

@@ -63,7 +63,7 @@ step floorplan      make check-floorplan-slice check-floorplan-top $finals
 step vt_share       make check-vt-slice check-vt-top $finals
 step feed_points    make feed-points
 step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad
-step record_c7      bash scripts/test_record_case.sh c7
+step record_cases  make test-records
 
 echo
 echo "${passed} passed, ${failed} failed" | tee -a "$summary"

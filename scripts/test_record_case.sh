@@ -3,6 +3,10 @@
 # test_record_case.sh
 # Build and run one directed record case bench
 # ============================================================================
+# Usage: test_record_case.sh CASE, CASE one of c6, c7 and r3_1 to r3_9
+# (no r3_8), the directed cases of the design review rows R3-1 to R3-9.
+# CASE_RTL names another folder that stands in for rtl/ (a bad input), and
+# CASE_OUT another output folder.
 
 set -uo pipefail
 
@@ -18,14 +22,17 @@ fail() {
 # Case
 # ----------------------------------------------------------------------------
 
-[ $# -eq 1 ] || fail "usage: test_record_case.sh c6|c7"
-case "$1" in
-  c6|c7) name=$1 ;;
-  *) fail "unknown case '$1', expected c6 or c7" ;;
+cases="c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9"
+[ $# -eq 1 ] || fail "usage: test_record_case.sh CASE, CASE one of: $cases"
+case " $cases " in
+  *" $1 "*) name=$1 ;;
+  *) fail "unknown case '$1', expected one of: $cases" ;;
 esac
 
 top=qar_${name}_tb
-out=$root/build/test_$name
+out=${CASE_OUT:-$root/build/test_$name}
+rtl_dir=${CASE_RTL:-$root/rtl}
+[ -d "$rtl_dir" ] || fail "missing RTL folder $rtl_dir"
 
 # ----------------------------------------------------------------------------
 # Tools and sources
@@ -45,7 +52,10 @@ mapfile -t rtl <<< "$list"
 
 sources=()
 for file in "${rtl[@]}"; do
-  sources+=("$root/$file")
+  case "$file" in
+    rtl/*) sources+=("$rtl_dir/${file#rtl/}") ;;
+    *) sources+=("$root/$file") ;;
+  esac
 done
 sources+=("$root/sim/fakeregfile_128x64.v" "$cells" "$driver" "$bench")
 for file in "${sources[@]}"; do
@@ -67,7 +77,7 @@ timeout "$limit" verilator --binary --timing --build-jobs 1 \
 status=$?
 if [ $status -ne 0 ]; then
   tail -n 30 "$out/build.log"
-  fail "verilator build failed with exit $status, log in build/test_$name/build.log"
+  fail "verilator build failed with exit $status, log in $out/build.log"
 fi
 [ -x "$out/obj/$top" ] || fail "no executable after the build"
 

@@ -22,6 +22,13 @@ package qar_ref_pkg;
   localparam int LEG_LOW_MIN = 3;
   localparam int HYPOTHESES  = 96;
 
+  // Rejected versions below a reject claim that its mask covers
+  localparam int REJECT_WINDOW = 64;
+
+  // A REJECT_LOST record competes with the records of the event taken eight
+  // cycles after the reject, so it joins them eight dispatch edges later
+  localparam int LOST_DELAY    = 8;
+
   // --------------------------------------------------------------------------
   // Codes
   // --------------------------------------------------------------------------
@@ -46,12 +53,14 @@ package qar_ref_pkg;
   localparam logic [2:0] RESULT_STALE     = 3'd3;
   localparam logic [2:0] RESULT_DUPLICATE = 3'd4;
   localparam logic [2:0] RESULT_CLAIMED   = 3'd5;
+  localparam logic [2:0] RESULT_LOST      = 3'd6;
 
   localparam logic [3:0] EXC_GAP            = 4'd1;
   localparam logic [3:0] EXC_GAP_UNTRACKED  = 4'd2;
   localparam logic [3:0] EXC_RANGE_LOST     = 4'd3;
   localparam logic [3:0] EXC_EVENT_NO_SLICE = 4'd4;
   localparam logic [3:0] EXC_LEG_NO_SLICE   = 4'd5;
+  localparam logic [3:0] EXC_REJECT_LOST    = 4'd6;
 
   localparam logic [27:0] COUNT_MAX = 28'hFFF_FFFF;
   localparam logic [31:0] ID_BASE   = 32'h5141_5200;
@@ -219,6 +228,10 @@ package qar_ref_pkg;
     return {saturate_count(count), first, code};
   endfunction
 
+  function automatic logic [63:0] lost_record(event_t event_word);
+    return {9'd0, event_word.version, event_word.series, event_word.seq, EXC_REJECT_LOST};
+  endfunction
+
   function automatic string update_text(update_t update);
     return {$sformatf("result=%0d kind=%0d class=%0d slot=%0d series=%0h version=%0d seq=%0h side=%0d ",
                       update.result, update.kind, update.cls, update.slot, update.series,
@@ -283,6 +296,8 @@ package qar_ref_pkg;
     leg_t        leg_ring          [RING];
     bit          update_ring_valid [RING];
     update_t     update_ring       [RING];
+    bit          lost_ring_valid   [RING];
+    logic [63:0] lost_ring         [RING];
 
     // Queues
     leg_t        leg_queue [$];
@@ -352,6 +367,8 @@ package qar_ref_pkg;
         leg_ring[i]          = '0;
         update_ring_valid[i] = 1'b0;
         update_ring[i]       = '0;
+        lost_ring_valid[i]   = 1'b0;
+        lost_ring[i]         = '0;
       end
       leg_queue.delete();
       exc_queue.delete();
@@ -596,6 +613,34 @@ package qar_ref_pkg;
              && version_newer(record.live.version, record.repl.version);
     endfunction
 
+    static function bit holds_reject_claim(record_t record);
+      return record.pend_valid && record.pend_reject;
+    endfunction
+
+    // How far v lies below a PEND reject claim, 1 to 127, else 0
+    static function int below_claim(record_t record, logic [7:0] version);
+      logic [7:0] distance;
+      if (!holds_reject_claim(record) || !version_newer(record.pend.version, version)) return 0;
+      distance = record.pend.version - version;
+      return int'(distance);
+    endfunction
+
+    // Mask bit i of the reject claim p marks the rejected version p - 1 - i
+    static function bit remembered(record_t record, logic [7:0] version);
+      logic [63:0] mask;
+      int          distance;
+      mask     = record.pend[71:8];
+      distance = below_claim(record, version);
+      return distance >= 1 && distance <= REJECT_WINDOW && mask[distance - 1];
+    endfunction
+
+    static function void set_remembered(ref record_t record, input logic [7:0] version, input bit value);
+      logic [63:0] mask;
+      mask = record.pend[71:8];
+      mask[below_claim(record, version) - 1] = value;
+      record.pend[71:8] = mask;
+    endfunction
+
     static function logic [15:0] side_size(slot_t slot, logic side);
       return side ? slot.ask_size : slot.bid_size;
     endfunction
@@ -670,13 +715,14 @@ package qar_ref_pkg;
       logic [1:0] slot;
       old  = record;
       slot = find_slot(record, event_word.version);
+      // A reject claim in PEND matches no ack, so its version is claimed
+      if (slot == SLOT_PEND && old.pend_reject) slot = SLOT_NONE;
       update.slot = slot;
       if (slot == SLOT_PEND) begin
-        // A reject claim in PEND becomes a claimed LIVE
         repl_takes_newer(record, old);
         record.live       = old.pend;
         record.live_valid = 1'b1;
-        record.live_claim = old.pend_reject;
+        record.live_claim = 1'b0;
         record.repl_by    = 1'b0;
         empty_pend(record);
         update.result    = RESULT_APPLIED;
@@ -766,14 +812,18 @@ package qar_ref_pkg;
     endfunction
 
     function void resolve_reject(ref record_t record, input event_t event_word, ref update_t update);
-      record_t    old;
-      logic [1:0] slot;
+      record_t      old;
+      logic [1:0]   slot;
+      logic [63:0]  mask;
+      logic [191:0] carried;
+      int           distance;
       old  = record;
       slot = find_slot(record, event_word.version);
       update.slot = slot;
       if (slot == SLOT_PEND && !old.pend_reject) begin
         empty_pend(record);
-        update.result = RESULT_APPLIED;
+        record.repl_by = 1'b0;
+        update.result  = RESULT_APPLIED;
       end else if (slot == SLOT_REPL && repl_over_live(old) && !old.repl_claim) begin
         record.repl       = '0;
         record.repl_valid = 1'b0;
@@ -782,6 +832,15 @@ package qar_ref_pkg;
       end else if (slot != SLOT_NONE) begin
         update.result = RESULT_STALE;
       end else if (newer_than_all(old, event_word.version)) begin
+        // Old claim p and its mask move up by v - p; p lands on bit v - p - 1
+        mask          = '0;
+        update.result = RESULT_CLAIMED;
+        if (holds_reject_claim(old)) begin
+          distance = int'(8'(event_word.version - old.pend.version));
+          carried  = {127'd0, old.pend[71:8], 1'b1} << (distance - 1);
+          mask     = carried[63:0];
+          if (carried[191:64] != '0) update.result = RESULT_LOST;
+        end
         if (old.pend_valid && !old.pend_reject) begin
           record.repl       = old.pend;
           record.repl_valid = 1'b1;
@@ -790,9 +849,18 @@ package qar_ref_pkg;
         end
         record.pend         = '0;
         record.pend.version = event_word.version;
+        record.pend[71:8]   = mask;
         record.pend_valid   = 1'b1;
         record.pend_reject  = 1'b1;
-        update.result = RESULT_CLAIMED;
+      end else if (old.live_valid && !old.live_claim && version_newer(old.live.version, event_word.version)) begin
+        update.result = RESULT_STALE;
+      end else if (below_claim(old, event_word.version) != 0) begin
+        if (below_claim(old, event_word.version) <= REJECT_WINDOW) begin
+          set_remembered(record, event_word.version, 1'b1);
+          update.result = RESULT_CLAIMED;
+        end else begin
+          update.result = RESULT_LOST;
+        end
       end else begin
         update.result = RESULT_STALE;
       end
@@ -883,6 +951,7 @@ package qar_ref_pkg;
         record.repl_claim     = 1'b0;
       end else if (slot == SLOT_PEND && old.pend_reject) begin
         empty_pend(record);
+        record.repl_by = 1'b0;
       end else if (slot != SLOT_NONE) begin
         // repeated registration
       end else if (newer_than_all(old, leg.version)) begin
@@ -895,6 +964,9 @@ package qar_ref_pkg;
         record.pend        = incoming;
         record.pend_valid  = 1'b1;
         record.pend_reject = 1'b0;
+      end else if (remembered(old, leg.version)) begin
+        // registration of a rejected version, dropped and forgotten
+        set_remembered(record, leg.version, 1'b0);
       end else if (repl_free(old, leg.version)) begin
         record.repl       = incoming;
         record.repl_valid = 1'b1;
@@ -912,6 +984,7 @@ package qar_ref_pkg;
 
     function string dispatch(longint edge_number);
       int          position;
+      int          position_now;
       int          target;
       bit          event_valid;
       event_t      event_word;
@@ -926,9 +999,10 @@ package qar_ref_pkg;
       logic [63:0] event_records [$];
       logic [63:0] leg_records [$];
 
-      position    = ring_index(edge_number - 2);
-      event_valid = event_ring_valid[position];
-      event_word  = event_ring[position];
+      position     = ring_index(edge_number - 2);
+      position_now = ring_index(edge_number);
+      event_valid  = event_ring_valid[position];
+      event_word   = event_ring[position];
       event_slice = -1;
 
       // Sequence check and event dispatch
@@ -943,6 +1017,11 @@ package qar_ref_pkg;
           target      = ring_index(edge_number + LATENCY - 2);
           update_ring_valid[target] = 1'b1;
           update_ring[target]       = update;
+          if (update.result == RESULT_LOST) begin
+            target = ring_index(edge_number + LOST_DELAY);
+            lost_ring_valid[target] = 1'b1;
+            lost_ring[target]       = lost_record(event_word);
+          end
         end
       end
 
@@ -975,6 +1054,8 @@ package qar_ref_pkg;
       // Records of the cycle, in their order
       foreach (event_records[i]) made.push_back(event_records[i]);
       foreach (leg_records[i]) made.push_back(leg_records[i]);
+      if (lost_ring_valid[position_now]) made.push_back(lost_ring[position_now]);
+      lost_ring_valid[position_now] = 1'b0;
       offer_records(made);
 
       if (leg_queue.size() > LEG_DEPTH)
@@ -1127,6 +1208,8 @@ package qar_ref_pkg;
         if (update_ring_valid[i] && update_ring[i] != other.update_ring[i]) return 1'b0;
         if (event_ring_valid[i] != other.event_ring_valid[i]) return 1'b0;
         if (leg_ring_valid[i] != other.leg_ring_valid[i]) return 1'b0;
+        if (lost_ring_valid[i] != other.lost_ring_valid[i]) return 1'b0;
+        if (lost_ring_valid[i] && lost_ring[i] != other.lost_ring[i]) return 1'b0;
       end
       foreach (records[s, r])
         if (records[s][r] != other.records[s][r] || written[s][r] != other.written[s][r]) return 1'b0;

@@ -87,6 +87,7 @@ module qar_tb;
     leg_t   leg;
     bit     rst_low;
     bit     measure;
+    bit     engine;
   } cycle_t;
 
   typedef struct {
@@ -154,6 +155,10 @@ module qar_tb;
   logic [31:0]   csr_result;
   int            cfg_reset_edges;
   bit            cfg_reset_acted;
+
+  logic [255:0]  taken_versions [2048];
+  int            engine_events;
+  int            engine_holds;
 
   int            scan_checks;
   int            scan_skips;
@@ -240,6 +245,12 @@ module qar_tb;
       entry.leg       = '0;
       entry.rst_low   = 1'b0;
       entry.measure   = 1'b0;
+      entry.engine    = 1'b0;
+    end
+    if (entry.ev_valid && entry.engine && !engine_order(entry.ev)) begin
+      script.push_front(entry);
+      entry = empty_cycle();
+      engine_holds++;
     end
     if (entry.leg_valid) offers.push_back(entry.leg);
 
@@ -290,7 +301,10 @@ module qar_tb;
 
     if (port.judge && pos_valid) seen_updates.push_back(update_t'(pos_data));
     if (port.judge && exc_valid && exc_ready && !port.reset_before) seen_records.push_back(exc_data);
-    if (port.leg_taken) void'(offers.pop_front());
+    if (port.leg_taken) begin
+      taken_versions[offers[0].series][offers[0].version] = 1'b1;
+      void'(offers.pop_front());
+    end
     if (port.judge && !port.reset_before && leg_valid && !leg_ready) leg_stall_edges++;
     if (port.judge && exc_valid && !exc_ready) exc_stall_edges++;
 
@@ -306,6 +320,26 @@ module qar_tb;
     edge_count++;
     if (edge_count > (long_run ? LONG_EDGE_LIMIT : EDGE_LIMIT)) fail("watchdog: edge limit reached");
   end
+
+  // ==========================================================================
+  // Engine order (COVER_R3_1)
+  // ==========================================================================
+
+  // The generator plays the quoting engine, which sends a leg to the exchange
+  // only after the registration port has taken it. An event of the generator
+  // whose registration is still offered waits, as its leg would. One whose
+  // registration was never offered breaks the rule of section 5.8.
+  function automatic bit engine_order(event_t event_word);
+    if (taken_versions[event_word.series][event_word.version]) begin
+      engine_events++;
+      return 1'b1;
+    end
+    foreach (offers[i])
+      if (offers[i].series == event_word.series && offers[i].version == event_word.version) return 1'b0;
+    fail($sformatf("COVER_R3_1: generator event before its registration handshake: %s",
+                   event_text(event_word)));
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // Scan enable pulses
@@ -563,6 +597,7 @@ module qar_tb;
     entry.leg       = '0;
     entry.rst_low   = 1'b0;
     entry.measure   = 1'b0;
+    entry.engine    = 1'b0;
     return entry;
   endfunction
 
@@ -748,9 +783,10 @@ module qar_tb;
       end
       entry         = empty_cycle();
       entry.measure = measure;
-      if (flow.random.percent(event_percent)) begin
+      if (flow.random.percent(event_percent) && flow.has_series(event_slice)) begin
         entry.ev_valid = 1'b1;
         entry.ev       = flow.exchange_event(event_slice, take_seq());
+        entry.engine   = 1'b1;
         events_pushed++;
       end
       if (flow.random.percent(leg_percent)) begin
@@ -1035,7 +1071,7 @@ module qar_tb;
     $display("window %0d cycles, %0d events, %0d registrations", window_edges, window_events, window_legs);
 
     csr_read(16'h0010, data);
-    if (data != 32'd2700) fail($sformatf("EVENTS read %0d, expected 2700", data));
+    if (data != 32'(events_pushed)) fail($sformatf("EVENTS read %0d, expected %0d", data, events_pushed));
     csr_read(16'h0014, data);
     if (data != 32'd2700) fail($sformatf("LEGS read %0d, expected 2700", data));
   endtask
@@ -1231,7 +1267,7 @@ module qar_tb;
     expect_update(mark + 3, RESULT_NOMATCH, SLOT_NONE, 16'd0, "fill on the LIVE that left");
     expect_update(mark + 4, RESULT_CLAIMED, SLOT_NONE, 16'd0, "reject claim");
     expect_state(mark + 4, 7'b100_0111, 1'b0, 1'b0, "reject claim");
-    expect_update(mark + 5, RESULT_APPLIED, SLOT_PEND, 16'd0, "ack of a reject claim");
+    expect_update(mark + 5, RESULT_CLAIMED, SLOT_NONE, 16'd0, "ack of a reject claim");
     expect_state(mark + 5, 7'b001_0101, 1'b0, 1'b0, "ack of a reject claim");
     expect_update(mark + 6, RESULT_APPLIED, SLOT_LIVE, 16'd595, "fill after the registration met the claim");
     expect_state(mark + 6, 7'b000_0101, 1'b1, 1'b0, "fill one away from the quoted price");
@@ -1378,6 +1414,297 @@ module qar_tb;
     expect_state(mark + 9, 7'b000_0111, 1'b0, 1'b0, "ask after the registration met the cancel claim");
     expect_update(mark + 10, RESULT_APPLIED, SLOT_REPL, 16'd262, "bid after the registration met the fill claim");
     expect_state(mark + 10, 7'b000_0101, 1'b0, 1'b0, "bid after the registration met the fill claim");
+  endtask
+
+  // ==========================================================================
+  // Run 3, second part: remembered rejects, LOST and REJECT_LOST
+  // ==========================================================================
+
+  function automatic event_t bid_event(logic [1:0] kind, logic [10:0] series, logic [7:0] version);
+    return make_event(kind, series, version, take_seq(), 1'b0, 16'd0, 16'd0, take_match());
+  endfunction
+
+  // Registration whose prices are its version plus 1000 and 2000
+  function automatic leg_t sized_leg(logic [10:0] series, logic [7:0] version,
+                                     logic [15:0] bid_size, logic [15:0] ask_size);
+    return make_leg(series, version, 16'(1000 + version), bid_size, 16'(2000 + version), ask_size,
+                    29'(version));
+  endfunction
+
+  // Outcomes are listed first and checked in one loop, which keeps the
+  // bench's generated code and its build time small
+  typedef struct {
+    int          position;
+    logic [2:0]  result;
+    logic [1:0]  slot;
+    logic [15:0] remaining;
+    logic [6:0]  state;
+    string       label;
+  } outcome_t;
+
+  outcome_t outcomes [$];
+
+  task automatic expect_outcome(int position, logic [2:0] result, logic [1:0] slot, logic [15:0] remaining,
+                                logic [6:0] state, string label);
+    outcomes.push_back('{position, result, slot, remaining, state, label});
+  endtask
+
+  task automatic check_outcomes();
+    update_t update;
+    foreach (outcomes[i]) begin
+      expect_update(outcomes[i].position, outcomes[i].result, outcomes[i].slot, outcomes[i].remaining,
+                    outcomes[i].label);
+      update = seen_updates[outcomes[i].position];
+      expect_state(outcomes[i].position, outcomes[i].state, update.price_differs, update.fresh_record,
+                   outcomes[i].label);
+    end
+    outcomes.delete();
+  endtask
+
+  // Reject of v10, 70 below the claim v80, then a GAP gap_after cycles later
+  task automatic lost_against_gap(logic [10:0] series, logic [10:0] witness, int gap_after,
+                                  output event_t lost, output logic [31:0] gap_first);
+    lost = reject_of(series, 8'd10);
+    send(lost);
+    idle(gap_after - 1);
+    gap_first = next_seq;
+    next_seq  = next_seq + 32'd1;
+    send(bid_event(KIND_ACK, witness, 8'd1));
+    settle();
+  endtask
+
+  task automatic test_rejects();
+    logic [10:0] series;
+    logic [10:0] witness;
+    int          mark;
+    int          record_mark;
+    event_t      lost [3];
+    event_t      again;
+    event_t      twin;
+    logic [31:0] gap_first [3];
+    logic [31:0] drops;
+
+    // Three rejects ahead of their registrations, all three dropped
+    series = series_at(3, 8'h91);
+    offer(sized_leg(series, 8'd10, 16'd300, 16'd400));
+    idle(4);
+    send(bid_event(KIND_ACK, series, 8'd10));
+    settle();
+    mark = events_pushed;
+    send(reject_of(series, 8'd11));
+    send(reject_of(series, 8'd12));
+    send(reject_of(series, 8'd13));
+    settle();
+    offer(sized_leg(series, 8'd11, 16'd110, 16'd111));
+    offer(sized_leg(series, 8'd12, 16'd120, 16'd121));
+    offer(sized_leg(series, 8'd13, 16'd130, 16'd131));
+    settle();
+    send(fill_of(series, 8'd10, 1'b0, 16'd5, 16'd1010));
+    send(fill_of(series, 8'd11, 1'b1, 16'd6, 16'd7));
+    settle();
+    for (int i = 0; i < 3; i++) expect_outcome(mark + i, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0011, "reject in a row");
+    expect_outcome(mark + 3, RESULT_APPLIED, SLOT_LIVE, 16'd295, 7'b000_0001, "LIVE alone after the rejected registrations");
+    expect_state(mark + 3, 7'b000_0001, 1'b0, 1'b0, "LIVE alone after the rejected registrations");
+    expect_outcome(mark + 4, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b001_0101, "fill of a rejected version claims LIVE");
+
+    // Rejects of older versions below a reject claim
+    series = series_at(4, 8'h92);
+    offer(sized_leg(series, 8'd20, 16'd200, 16'd250));
+    idle(4);
+    send(bid_event(KIND_ACK, series, 8'd20));
+    settle();
+    mark = events_pushed;
+    send(reject_of(series, 8'd25));
+    send(reject_of(series, 8'd23));
+    send(reject_of(series, 8'd21));
+    send(reject_of(series, 8'd24));
+    send(reject_of(series, 8'd23));
+    send(reject_of(series, 8'd25));
+    settle();
+    for (int v = 21; v <= 25; v++) offer(sized_leg(series, 8'(v), 16'(10 * v), 16'(10 * v + 5)));
+    settle();
+    send(bid_event(KIND_ACK, series, 8'd22));
+    send(fill_of(series, 8'd20, 1'b0, 16'd10, 16'd1020));
+    settle();
+    for (int i = 0; i < 5; i++) expect_outcome(mark + i, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0011, "older reject remembered");
+    expect_outcome(mark + 5, RESULT_STALE, SLOT_PEND, 16'd0, 7'b100_0011, "repeated reject of the claim");
+    expect_outcome(mark + 6, RESULT_APPLIED, SLOT_REPL, 16'd220, 7'b000_0101, "ack of the one version not rejected");
+    expect_outcome(mark + 7, RESULT_APPLIED, SLOT_REPL, 16'd190, 7'b000_0101, "fill of the version it replaced");
+
+    // Reject 64 and 65 below a claim, across the wrap
+    series = series_at(5, 8'h93);
+    offer(sized_leg(series, 8'd200, 16'd100, 16'd100));
+    idle(4);
+    send(bid_event(KIND_ACK, series, 8'd200));
+    settle();
+    mark        = events_pushed;
+    record_mark = seen_records.size();
+    send(reject_of(series, 8'd30));
+    send(reject_of(series, 8'd222));
+    lost[0] = reject_of(series, 8'd221);
+    send(lost[0]);
+    settle();
+    offer(sized_leg(series, 8'd222, 16'd300, 16'd310));
+    offer(sized_leg(series, 8'd221, 16'd400, 16'd410));
+    settle();
+    send(fill_of(series, 8'd221, 1'b0, 16'd4, 16'd1221));
+    settle();
+    expect_outcome(mark, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0011, "reject claim past the wrap");
+    expect_outcome(mark + 1, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0011, "reject 64 below the claim");
+    expect_outcome(mark + 2, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0011, "reject 65 below the claim");
+    expect_outcome(mark + 3, RESULT_APPLIED, SLOT_REPL, 16'd396, 7'b100_0111, "lost version took REPL");
+    expect_record(record_mark, lost_record(lost[0]), "REJECT_LOST of the reject 65 below");
+
+    // Claim moved up by 64 and by 65, across the wrap
+    series = series_at(6, 8'h94);
+    mark        = events_pushed;
+    record_mark = seen_records.size();
+    send(reject_of(series, 8'd250));
+    send(reject_of(series, 8'd58));
+    settle();
+    offer(sized_leg(series, 8'd250, 16'd500, 16'd510));
+    settle();
+    lost[1] = reject_of(series, 8'd123);
+    send(lost[1]);
+    settle();
+    offer(sized_leg(series, 8'd58, 16'd580, 16'd590));
+    offer(sized_leg(series, 8'd123, 16'd600, 16'd610));
+    settle();
+    send(bid_event(KIND_ACK, series, 8'd58));
+    settle();
+    expect_outcome(mark, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0010, "first reject claim");
+    expect_state(mark, 7'b100_0010, 1'b0, 1'b1, "first reject claim");
+    expect_outcome(mark + 1, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0010, "claim moved up by 64");
+    expect_outcome(mark + 2, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010, "claim moved up by 65");
+    expect_outcome(mark + 3, RESULT_APPLIED, SLOT_REPL, 16'd580, 7'b000_0001, "ack of the lost claim's version");
+    expect_record(record_mark, lost_record(lost[1]), "REJECT_LOST of the move by 65");
+
+    // Remembered rejects that reach bit 63 and then fall past it
+    series = series_at(7, 8'h95);
+    mark        = events_pushed;
+    record_mark = seen_records.size();
+    send(reject_of(series, 8'd100));
+    send(reject_of(series, 8'd99));
+    send(reject_of(series, 8'd163));
+    lost[2] = reject_of(series, 8'd164);
+    send(lost[2]);
+    settle();
+    offer(sized_leg(series, 8'd99, 16'd990, 16'd995));
+    offer(sized_leg(series, 8'd100, 16'd1000, 16'd1005));
+    offer(sized_leg(series, 8'd163, 16'd1630, 16'd1635));
+    offer(sized_leg(series, 8'd164, 16'd1640, 16'd1645));
+    settle();
+    send(fill_of(series, 8'd99, 1'b1, 16'd5, 16'd2099));
+    settle();
+    for (int i = 0; i < 3; i++) expect_outcome(mark + i, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0010, "mask filled to bit 63");
+    expect_outcome(mark + 3, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010, "bit 63 shifted out");
+    expect_outcome(mark + 4, RESULT_APPLIED, SLOT_REPL, 16'd990, 7'b000_0100, "shifted-out version took REPL");
+    expect_state(mark + 4, 7'b000_0100, 1'b0, 1'b0, "shifted-out version took REPL");
+    expect_record(record_mark, lost_record(lost[2]), "REJECT_LOST of the shift past bit 63");
+
+    // REJECT_LOST against GAP records 7, 8 and 9 cycles later
+    series  = series_at(1, 8'h96);
+    witness = series_at(0, 8'h97);
+    send(reject_of(series, 8'd80));
+    offer(sized_leg(witness, 8'd1, 16'd10, 16'd10));
+    idle(4);
+    send(bid_event(KIND_ACK, witness, 8'd1));
+    settle();
+    csr_read(16'h0024, drops);
+    mark        = events_pushed;
+    record_mark = seen_records.size();
+    for (int i = 0; i < 3; i++) lost_against_gap(series, witness, 7 + i, lost[i], gap_first[i]);
+    again = reject_of(series, 8'd10);
+    twin  = reject_of(series, 8'd9);
+    send(again);
+    send(twin);
+    settle();
+    for (int i = 0; i < 3; i++) expect_outcome(mark + 2 * i, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010, "reject 70 below the claim");
+    expect_outcome(mark + 6, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010, "same reject again");
+    expect_outcome(mark + 7, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010, "lost reject right behind");
+    expect_record(record_mark, range_record(EXC_GAP, gap_first[0], 32'd1), "GAP made ahead of REJECT_LOST");
+    expect_record(record_mark + 1, lost_record(lost[0]), "REJECT_LOST behind a GAP");
+    expect_record(record_mark + 2, range_record(EXC_GAP, gap_first[1], 32'd1), "GAP made with REJECT_LOST");
+    expect_record(record_mark + 3, lost_record(lost[2]), "REJECT_LOST ahead of a GAP");
+    expect_record(record_mark + 4, range_record(EXC_GAP, gap_first[2], 32'd1), "GAP made after REJECT_LOST");
+    expect_record(record_mark + 5, lost_record(again), "REJECT_LOST of the same reject again");
+    expect_record(record_mark + 6, lost_record(twin), "REJECT_LOST in the next cycle");
+    expect_register(16'h0024, drops + 32'd1, "EXC_DROPS after REJECT_LOST lost to a GAP");
+
+    // Ack of a reject claim: LIVE claim with deficit 0, settled by its registration
+    series = series_at(2, 8'h98);
+    offer(sized_leg(series, 8'd2, 16'd300, 16'd400));
+    idle(4);
+    send(bid_event(KIND_ACK, series, 8'd2));
+    settle();
+    mark = events_pushed;
+    send(reject_of(series, 8'd60));
+    send(reject_of(series, 8'd43));
+    send(reject_of(series, 8'd42));
+    send(reject_of(series, 8'd11));
+    settle();
+    offer(sized_leg(series, 8'd43, 16'd430, 16'd435));
+    settle();
+    send(bid_event(KIND_ACK, series, 8'd60));
+    send(fill_of(series, 8'd60, 1'b0, 16'd7, 16'd3));
+    settle();
+    offer(sized_leg(series, 8'd60, 16'd900, 16'd1000));
+    settle();
+    send(fill_of(series, 8'd60, 1'b1, 16'd10, 16'd2060));
+    send(fill_of(series, 8'd60, 1'b0, 16'd3, 16'd1060));
+    send(fill_of(series, 8'd2, 1'b0, 16'd1, 16'd1002));
+    settle();
+    for (int i = 0; i < 4; i++) expect_outcome(mark + i, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0011, "rejects into the mask");
+    expect_outcome(mark + 4, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b001_0101, "ack of the reject claim");
+    expect_outcome(mark + 5, RESULT_CLAIMED, SLOT_LIVE, 16'd0, 7'b001_0101, "fill on the claim made by the ack");
+    expect_fill(mark + 5, 16'd7, 32'd21, "fill on the claim made by the ack");
+    expect_outcome(mark + 6, RESULT_APPLIED, SLOT_LIVE, 16'd990, 7'b000_0101, "ask settled from a deficit of 0");
+    expect_state(mark + 6, 7'b000_0101, 1'b0, 1'b0, "ask settled from a deficit of 0");
+    expect_outcome(mark + 7, RESULT_APPLIED, SLOT_LIVE, 16'd890, 7'b000_0101, "bid settled from the fill's deficit");
+    expect_outcome(mark + 8, RESULT_APPLIED, SLOT_REPL, 16'd299, 7'b000_0101, "old LIVE kept in REPL");
+
+    check_outcomes();
+
+    mask_sweep();
+  endtask
+
+  // COVER_R3_4, mask sweep: a claim v100 remembers one reject at bit i, and
+  // a new claim moves it to bit 64 (LOST) on one series and to bit 63
+  // (CLAIMED) on another. Every bit of the mask leaves in its own case.
+  task automatic mask_sweep();
+    logic [10:0] series;
+    int          mark;
+    int          record_mark;
+    event_t      lost [64];
+    mark        = events_pushed;
+    record_mark = seen_records.size();
+    for (int i = 0; i < 64; i++) begin
+      series = series_at(6, 8'(8'h40 + i));
+      send(reject_of(series, 8'd100));
+      send(reject_of(series, 8'(99 - i)));
+      lost[i] = reject_of(series, 8'(100 + 64 - i));
+      send(lost[i]);
+      idle(1);
+      if (i < 63) begin
+        series = series_at(7, 8'(8'h40 + i));
+        send(reject_of(series, 8'd100));
+        send(reject_of(series, 8'(99 - i)));
+        send(reject_of(series, 8'(100 + 63 - i)));
+        idle(1);
+      end
+    end
+    settle();
+    for (int i = 0; i < 64; i++) begin
+      expect_outcome(mark + 6 * i + 1, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0010,
+                     $sformatf("COVER_R3_4 sweep reject at bit %0d", i));
+      expect_outcome(mark + 6 * i + 2, RESULT_LOST, SLOT_NONE, 16'd0, 7'b100_0010,
+                     $sformatf("COVER_R3_4 sweep bit %0d moved to 64", i));
+      if (i < 63)
+        expect_outcome(mark + 6 * i + 5, RESULT_CLAIMED, SLOT_NONE, 16'd0, 7'b100_0010,
+                       $sformatf("COVER_R3_4 sweep bit %0d moved to 63", i));
+      expect_record(record_mark + i, lost_record(lost[i]), $sformatf("COVER_R3_4 sweep REJECT_LOST of bit %0d", i));
+    end
+    check_outcomes();
   endtask
 
   // ==========================================================================
@@ -2104,7 +2431,8 @@ module qar_tb;
     int          choice;
     bit          hot;
     flow = new(32'h0057_2E55, 101);
-    flow.early_ack_percent = 8;
+    flow.early_ack_percent    = 8;
+    flow.early_reject_percent = 8;
     exc_ready_percent = 75;
     garbage_when_idle = 1'b1;
     next_seq = 32'h7FFF_FF00;
@@ -2112,8 +2440,8 @@ module qar_tb;
     for (int t = 0; t < 2600; t++) begin
       entry = empty_cycle();
       hot   = t >= 900 && t < 1000;
-      if (hot || flow.random.percent(85)) begin
-        slice  = hot ? 6 : flow.random.below(SLICES);
+      slice = hot ? 6 : flow.random.below(SLICES);
+      if ((hot || flow.random.percent(85)) && flow.has_series(slice)) begin
         choice = flow.random.below(100);
         if (choice < 4) begin
           next_seq = next_seq + 32'(flow.random.between(1, 4));
@@ -2130,6 +2458,7 @@ module qar_tb;
         if (recent.size() > 40) void'(recent.pop_front());
         entry.ev_valid = 1'b1;
         entry.ev       = flow.exchange_event(slice, seq);
+        entry.engine   = 1'b1;
         events_pushed++;
       end
       if (hot || flow.random.percent(60)) begin
@@ -2225,9 +2554,15 @@ module qar_tb;
 
   initial begin : main
     logic [31:0] data;
+    int          reject_claims;
+    int          lost_updates;
+    int          lost_records;
 
     failed            = 1'b0;
     events_pushed     = 0;
+    reject_claims     = 0;
+    lost_updates      = 0;
+    lost_records      = 0;
     board             = new();
     line_random       = new(32'h2545_F491);
     exc_ready_percent = 100;
@@ -2262,6 +2597,9 @@ module qar_tb;
     scan_errors       = 0;
     scan_updates      = 0;
     scan_wait         = 0;
+    engine_events     = 0;
+    engine_holds      = 0;
+    foreach (taken_versions[i]) taken_versions[i] = '0;
     host_access       = '{write: 1'b0, address: 16'd0, data: 32'd0, hold: 0, cfg_reset_after: -1};
 
     rst_n     = 1'b0;
@@ -2290,7 +2628,10 @@ module qar_tb;
     case (test_name)
       "workload":   test_workload();
       "backtoback": test_backtoback();
-      "acks":       test_acks();
+      "acks":       begin
+        test_acks();
+        test_rejects();
+      end
       "replaced":   test_replaced();
       "gaps":       test_gaps();
       "wrap":       test_wrap();
@@ -2324,11 +2665,20 @@ module qar_tb;
 
     $display("checked %0d updates, %0d exception records, %0d reads over %0d cycles",
              seen_updates.size(), seen_records.size(), reads_checked, edge_count);
+    foreach (seen_updates[i]) begin
+      if (seen_updates[i].kind == KIND_REJECT && seen_updates[i].result == RESULT_CLAIMED) reject_claims++;
+      if (seen_updates[i].result == RESULT_LOST) lost_updates++;
+    end
+    foreach (seen_records[i]) if (seen_records[i][3:0] == EXC_REJECT_LOST) lost_records++;
+    $display("%0d rejects claimed or remembered, %0d updates LOST, %0d REJECT_LOST records",
+             reject_claims, lost_updates, lost_records);
     $display("leg_ready low against an offer %0d cycles, exc_ready low against a record %0d cycles, at most %0d hypotheses",
              leg_stall_edges, exc_stall_edges, board.most_hypotheses);
     $display("%0d core resets after the first, %0d of them with a record on exc_data", core_resets, record_resets);
     $display("scan_en pulses: %0d checked, %0d skipped, %0d errors",
              scan_checks, scan_skips, scan_errors);
+    $display("COVER_R3_1: %0d generator events after their registration handshake, %0d held for one",
+             engine_events, engine_holds);
     $display("BENCH PASS");
     $finish;
   end

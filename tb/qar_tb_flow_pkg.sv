@@ -9,6 +9,7 @@ package qar_tb_flow_pkg;
 
   localparam int SERIES_PER_SLICE = 8;
   localparam int PENDING_MAX      = 3;
+  localparam int OWED_MAX         = 4;
 
   // --------------------------------------------------------------------------
   // Fixed-seed generator
@@ -63,23 +64,30 @@ package qar_tb_flow_pkg;
     logic [7:0]  older     [SLICES][SERIES_PER_SLICE];
     bit          has_older [SLICES][SERIES_PER_SLICE];
     logic [255:0] rejected [SLICES][SERIES_PER_SLICE];
+    logic [255:0] registered [SLICES][SERIES_PER_SLICE];
     logic [15:0] quoted_bid [SLICES][SERIES_PER_SLICE][256];
     logic [15:0] quoted_ask [SLICES][SERIES_PER_SLICE][256];
-    int          owed_index   [SLICES];
-    bit          owed         [SLICES];
-    logic [7:0]  owed_version [SLICES];
+    int          owed_index   [SLICES][$];
+    logic [7:0]  owed_version [SLICES][$];
+    int          burst_left   [SLICES];
     logic [25:0] match_next;
     int          early_ack_percent;
+    int          early_reject_percent;
+    int          jump_percent;
+    bit          break_rules;
 
     function new(logic [31:0] seed, int series_base);
       int index;
-      random            = new(seed);
-      match_next        = 26'd1;
-      early_ack_percent = 3;
+      random               = new(seed);
+      match_next           = 26'd1;
+      early_ack_percent    = 3;
+      early_reject_percent = 3;
+      jump_percent         = 15;
+      break_rules          = $test$plusargs("break_engine_rules");
       for (int s = 0; s < SLICES; s++) begin
-        owed[s]         = 1'b0;
-        owed_index[s]   = 0;
-        owed_version[s] = 8'd0;
+        owed_index[s].delete();
+        owed_version[s].delete();
+        burst_left[s] = 0;
         for (int i = 0; i < SERIES_PER_SLICE; i++) begin
           // Spread the series over both banks and many words
           index = (series_base + i * 37 + s * 11) % RECORDS;
@@ -92,6 +100,7 @@ package qar_tb_flow_pkg;
           older[s][i]         = 8'd0;
           has_older[s][i]     = 1'b0;
           rejected[s][i]      = '0;
+          registered[s][i]    = '0;
           for (int p = 0; p < PENDING_MAX; p++) pending[s][i][p] = 8'd0;
           for (int v = 0; v < 256; v++) begin
             quoted_bid[s][i][v] = 16'd0;
@@ -148,12 +157,13 @@ package qar_tb_flow_pkg;
       int         i;
       logic [7:0] version;
       leg_t       leg;
-      if (owed[s]) begin
-        i       = owed_index[s];
-        version = owed_version[s];
-        owed[s] = 1'b0;
+      if (owed_index[s].size() != 0 && burst_left[s] == 0) begin
+        i       = owed_index[s].pop_front();
+        version = owed_version[s].pop_front();
       end else begin
-        i       = random.below(SERIES_PER_SLICE);
+        // A burst of rejects holds its registrations back
+        do i = random.below(SERIES_PER_SLICE);
+        while (owed_index[s].size() != 0 && i == owed_index[s][0]);
         version = newest[s][i] + 8'd1;
         newest[s][i]  = version;
         started[s][i] = 1'b1;
@@ -161,9 +171,33 @@ package qar_tb_flow_pkg;
       end
       leg = make_leg(series_of[s][i], version, price(), size(), price(), size(),
                      29'(random.next()));
+      registered[s][i][version] = 1'b1;
       quoted_bid[s][i][version] = leg.bid_price;
       quoted_ask[s][i][version] = leg.ask_price;
       return leg;
+    endfunction
+
+    // Registrations owed in a slice are all of series i, and there is room
+    function bit may_owe(int s, int i);
+      if (owed_index[s].size() == 0) return 1'b1;
+      return owed_index[s].size() < OWED_MAX && owed_index[s][$] == i;
+    endfunction
+
+    function void owe(int s, int i, logic [7:0] version);
+      newest[s][i] = version;
+      owed_index[s].push_back(i);
+      owed_version[s].push_back(version);
+    endfunction
+
+    // The engine keeps two limits (specification, section 5.8): a leg goes
+    // to the exchange only once registered, and each version steps by 1.
+    // +break_engine_rules sets break_rules, a bad input for COVER_R3_1 in
+    // which acks and rejects overtake their registrations and rejects jump
+    // up to 72 versions ahead.
+    function bit has_series(int s);
+      if (break_rules) return 1'b1;
+      for (int i = 0; i < SERIES_PER_SLICE; i++) if (started[s][i]) return 1'b1;
+      return 1'b0;
     endfunction
 
     // One exchange event for a series in the slice
@@ -177,19 +211,34 @@ package qar_tb_flow_pkg;
       logic        side;
       i       = random.below(SERIES_PER_SLICE);
       choice  = random.below(100);
+      if (!break_rules) begin
+        for (int step = 0; step < SERIES_PER_SLICE && !started[s][i]; step++) i = (i + 1) % SERIES_PER_SLICE;
+      end
+      if (burst_left[s] != 0 && !may_owe(s, owed_index[s][0])) burst_left[s] = 0;
+      if (burst_left[s] != 0) begin
+        i      = owed_index[s][0];
+        choice = early_ack_percent;
+      end
       kind    = KIND_ACK;
       version = newest[s][i];
       qty     = 16'(random.between(1, 400));
 
-      if (!owed[s] && started[s][i] && choice < early_ack_percent) begin
+      if (break_rules && owed_index[s].size() == 0 && started[s][i] && choice < early_ack_percent) begin
         // Ack that overtakes its own registration
         version = newest[s][i] + 8'd1;
-        newest[s][i]    = version;
-        owed[s]         = 1'b1;
-        owed_index[s]   = i;
-        owed_version[s] = version;
+        owe(s, i, version);
         mark_acked(s, i, version);
         kind = random.percent(50) ? KIND_ACK : KIND_FILL;
+      end else if (break_rules && may_owe(s, i) && started[s][i] && choice >= early_ack_percent
+                   && choice < early_ack_percent + early_reject_percent) begin
+        // Reject that overtakes its registration, now and then far ahead
+        version = newest[s][i] + 8'd1;
+        if (random.percent(jump_percent)) version = newest[s][i] + 8'(random.between(56, 72));
+        owe(s, i, version);
+        kind = KIND_REJECT;
+        rejected[s][i][version] = 1'b1;
+        if (burst_left[s] != 0) burst_left[s]--;
+        else if (random.percent(50)) burst_left[s] = random.between(1, OWED_MAX - 1);
       end else if (pending_count[s][i] != 0 && choice < 40) begin
         position = (random.percent(15)) ? pending_count[s][i] - 1 : 0;
         version  = pending[s][i][position];
@@ -210,10 +259,17 @@ package qar_tb_flow_pkg;
       end else if (has_acked[s][i] && choice < 94) begin
         version = has_older[s][i] ? older[s][i] : acked[s][i];
         kind    = KIND_ACK;
+      end else if (random.percent(30)) begin
+        // Reject of an old version, near the edge of the reject window
+        version = newest[s][i] - 8'(random.between(1, 80));
+        kind    = KIND_REJECT;
       end else begin
         version = newest[s][i] - 8'(random.between(4, 20));
         kind    = random.percent(50) ? KIND_ACK : KIND_FILL;
       end
+
+      // Only registered versions reach the exchange
+      if (!break_rules && !registered[s][i][version]) version = newest[s][i];
 
       // A rejected version is now and then acked or filled after all
       if (rejected[s][i][version] && kind != KIND_REJECT && random.percent(80)) kind = KIND_REJECT;

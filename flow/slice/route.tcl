@@ -59,14 +59,17 @@ set read_data  [get_pins -of_objects $macros -filter "direction == output"]
 set write_data [get_pins -of_objects $macros -filter "name =~ wdata_in*"]
 dict set summary groute_loop_ps [format %.1f [path_slack $read_data $write_data]]
 
-# Repair what the routed estimate shows, with the loop's 50 ps kept, then
-# place and route the changes. As in the clock tree stage, scan_en is left
-# free while hold is repaired, so that the shift paths are seen.
+# Repair what the routed estimate shows, then place and route the changes.
+# The loop keeps 50 ps for the ECO. With the remembered rejects in the
+# update, detailed routing took 2.3 ps off the loop's figure at global
+# route, so the repair aims 10 ps above the reserve. As in the clock tree
+# stage, scan_en is left free while hold is repaired, so that the shift
+# paths are seen.
 repair_design -slew_margin 10 -cap_margin 10
 set enable_port [get_ports scan_en]
 unset_case_analysis $enable_port
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 50 -repair_tns 100
+repair_timing -setup -setup_margin 60 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set_case_analysis 0 $enable_port
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -29,8 +29,20 @@ module qar_case_driver #(
   localparam logic [1:0] KIND_FILL   = 2'd2;
   localparam logic [1:0] KIND_CANCEL = 2'd3;
 
-  localparam logic [2:0] RESULT_APPLIED = 3'd0;
-  localparam logic [2:0] RESULT_CLAIMED = 3'd5;
+  localparam logic [2:0] RESULT_APPLIED  = 3'd0;
+  localparam logic [2:0] RESULT_OVERFILL = 3'd1;
+  localparam logic [2:0] RESULT_NOMATCH  = 3'd2;
+  localparam logic [2:0] RESULT_STALE    = 3'd3;
+  localparam logic [2:0] RESULT_CLAIMED  = 3'd5;
+  localparam logic [2:0] RESULT_LOST     = 3'd6;
+
+  localparam logic [1:0] SLOT_NONE = 2'd0;
+  localparam logic [1:0] SLOT_LIVE = 2'd1;
+  localparam logic [1:0] SLOT_PEND = 2'd2;
+  localparam logic [1:0] SLOT_REPL = 2'd3;
+
+  localparam logic [3:0] EXC_GAP         = 4'd1;
+  localparam logic [3:0] EXC_REJECT_LOST = 4'd6;
 
   localparam logic [1:0] CLASS_FRESH = 2'd0;
   localparam logic [1:0] CLASS_LATE  = 2'd1;
@@ -206,6 +218,24 @@ module qar_case_driver #(
     return leg_fields(SERIES, version, bid_price, bid_size, ask_price, ask_size, 29'(version));
   endfunction
 
+  // Words of another series
+  function automatic logic [111:0] series_event(logic [10:0] series, logic [1:0] kind,
+                                                logic [7:0] version, logic [31:0] seq);
+    return event_fields(kind, series, version, seq, 1'b0, 16'd0, 16'd0, {18'd0, version});
+  endfunction
+
+  function automatic logic [111:0] series_fill(logic [10:0] series, logic [7:0] version,
+                                               logic [31:0] seq, logic [15:0] qty,
+                                               logic [15:0] price);
+    return event_fields(KIND_FILL, series, version, seq, 1'b0, qty, price, {18'd0, version});
+  endfunction
+
+  // Bid price 1000 + v, bid size 100 + v, ask price 2000 + v, ask size 200 + v
+  function automatic logic [111:0] series_leg(logic [10:0] series, logic [7:0] version);
+    return leg_fields(series, version, 16'(1000 + version), 16'(100 + version),
+                      16'(2000 + version), 16'(200 + version), 29'(version));
+  endfunction
+
   function automatic string update_text(logic [159:0] update);
     return $sformatf("result=%0d kind=%0d class=%0d slot=%0d series=%0h version=%0d seq=%0d side=%0d remaining=%0d state=%b new=%0d",
                      update[2:0], update[5:4], update[7:6], update[9:8], update[20:10],
@@ -218,11 +248,15 @@ module qar_case_driver #(
   // ==========================================================================
 
   // Outputs are sampled at the falling edge, half a cycle clear of the
-  // rising edge that drives them.
+  // rising edge that drives them. exc_ready stays high, so a record offered
+  // at a falling edge is taken at the next rising edge.
   logic [159:0] updates [$];
+  logic [63:0]  records [$];
+  logic [111:0] sent    [$];
 
   always @(negedge clk) begin : monitor
     if (pos_valid) updates.push_back(pos_data);
+    if (exc_valid && exc_ready) records.push_back(exc_data);
   end
 
   // ==========================================================================
@@ -261,6 +295,7 @@ module qar_case_driver #(
   endtask
 
   task automatic send_event(logic [111:0] word);
+    sent.push_back(word);
     @(negedge clk);
     ev_valid = 1'b1;
     ev_data  = word;
@@ -285,6 +320,30 @@ module qar_case_driver #(
     end
     leg_valid = 1'b0;
     leg_data  = '0;
+  endtask
+
+  // Directed steps, each settled before the next
+  task automatic step_event(logic [111:0] word);
+    send_event(word);
+    idle(SETTLE);
+  endtask
+
+  task automatic step_leg(logic [10:0] series, logic [7:0] version);
+    register_leg(series_leg(series, version), $sformatf("registration v%0d of series %0h", version, series));
+    idle(SETTLE);
+  endtask
+
+  // Both ports for one cycle, set at a falling edge. taken is high when the
+  // next rising edge takes the offered registration.
+  task automatic drive_cycle(bit event_on, logic [111:0] event_data, bit leg_on,
+                             logic [111:0] leg_data_in, output bit taken);
+    @(negedge clk);
+    ev_valid  = event_on;
+    ev_data   = event_on ? event_data : '0;
+    leg_valid = leg_on;
+    leg_data  = leg_on ? leg_data_in : '0;
+    if (event_on) sent.push_back(event_data);
+    taken = leg_on && leg_ready;
   endtask
 
   task automatic csr_access(bit write, logic [15:0] address, logic [31:0] data,
@@ -325,7 +384,7 @@ module qar_case_driver #(
   // ==========================================================================
 
   task automatic show_updates(int expected);
-    foreach (updates[i]) $display("update %0d: %s", i, update_text(updates[i]));
+    foreach (updates[i]) $display("update %0d: %s", i, full_text(updates[i]));
     if (updates.size() != expected)
       fail($sformatf("%0d position updates seen, expected %0d", updates.size(), expected));
   endtask
@@ -338,6 +397,72 @@ module qar_case_driver #(
         update[60:29] != seq || update[7:6] != update_class)
       fail($sformatf("%s: update %0d is not the expected event (class %0d expected), got %s",
                      label, position, update_class, update_text(update)));
+  endtask
+
+  // Whole update expected for the event sent at position: the identity
+  // fields, filled and notional follow from the event itself
+  function automatic logic [159:0] update_word(int position, logic [1:0] update_class,
+                                               logic [2:0] result, logic [1:0] slot,
+                                               logic [15:0] remaining, logic [6:0] state,
+                                               bit price_differs, bit fresh_record);
+    logic [111:0] event_data;
+    logic [159:0] word;
+    event_data     = sent[position];
+    word           = '0;
+    word[2:0]      = result;
+    word[3]        = price_differs;
+    word[5:4]      = event_data[1:0];
+    word[7:6]      = update_class;
+    word[9:8]      = slot;
+    word[20:10]    = event_data[12:2];
+    word[28:21]    = event_data[20:13];
+    word[60:29]    = event_data[52:21];
+    word[61]       = event_data[53];
+    if (event_data[1:0] == KIND_FILL) begin
+      word[77:62]  = event_data[69:54];
+      word[109:78] = 32'(event_data[69:54]) * 32'(event_data[85:70]);
+    end
+    word[125:110]  = remaining;
+    word[151:126]  = event_data[111:86];
+    word[158:152]  = state;
+    word[159]      = fresh_record;
+    return word;
+  endfunction
+
+  function automatic string full_text(logic [159:0] update);
+    return $sformatf("%s price=%0d filled=%0d notional=%0d match=%0d",
+                     update_text(update), update[3], update[77:62], update[109:78], update[151:126]);
+  endfunction
+
+  task automatic expect_update(int position, logic [1:0] update_class, logic [2:0] result,
+                               logic [1:0] slot, logic [15:0] remaining, logic [6:0] state,
+                               bit price_differs, bit fresh_record, string label);
+    logic [159:0] expected;
+    if (position >= updates.size() || position >= sent.size())
+      fail($sformatf("%s: update %0d not seen", label, position));
+    expected = update_word(position, update_class, result, slot, remaining, state, price_differs, fresh_record);
+    if (updates[position] != expected)
+      fail($sformatf("%s: update %0d differs\n  expected %s\n  got      %s",
+                     label, position, full_text(expected), full_text(updates[position])));
+  endtask
+
+  function automatic logic [63:0] gap_record(logic [31:0] first, logic [27:0] count);
+    return {count, first, EXC_GAP};
+  endfunction
+
+  function automatic logic [63:0] lost_record(int position);
+    logic [111:0] event_data;
+    event_data = sent[position];
+    return {9'd0, event_data[20:13], event_data[12:2], event_data[52:21], EXC_REJECT_LOST};
+  endfunction
+
+  task automatic expect_records(logic [63:0] expected [$], string label);
+    foreach (records[i]) $display("record %0d: %h", i, records[i]);
+    if (records.size() != expected.size())
+      fail($sformatf("%s: %0d exception records seen, expected %0d", label, records.size(), expected.size()));
+    foreach (expected[i])
+      if (records[i] != expected[i])
+        fail($sformatf("%s: record %0d is %h, expected %h", label, i, records[i], expected[i]));
   endtask
 
   task automatic expect_claimed(int position, string label);
