@@ -333,3 +333,72 @@ Two changes follow. The top's M7 straps now land every 5.4 um for each net
 (276 VDD and 242 VSS feed points on the sparsest slice), and the tree stage
 sets each macro clock buffer and the trunk buffer under the nearest core M5
 strap that exists (``clkbuf_u_bank1_lane0`` now at x = 11.77 um).
+
+6. Run 15: Remembered Rejects
+=============================
+
+Slice run 15 rebuilt the slice from synthesis on the RTL that closes record
+case C7 (commit b7f62f6), with the reset and result budgets of commit
+9d9100b and the outline held at the freeze's 125.28 x 62.64 um (commit
+e1a9b97).
+
+6.1 Area and outline
+--------------------
+
+The remembered rejects add a 64-bit mask, a shifter for a new reject claim,
+a 64-to-1 lookup for a late registration and a decoder that sets or clears
+one bit. Synthesis of the slice, macros included, read 3,406 um2 at the
+freeze (9,220 cells), 3,535 um2 with the mask (10,536 cells) and 3,599 um2
+with a first form of the shifter that was meant to be smaller (a 65-bit
+shift and a thermometer of the leaving bits). The first form is kept. Until
+commit e1a9b97 the floorplan sized the outline from each synthesized netlist,
+and the larger form gave 129.6 x 64.8 um in one run, which was stopped at
+its routing stage. The floorplan now keeps the frozen outline and reports
+the sizing rule's figure beside it, which for this netlist is again 125.28 x
+62.64 um.
+
+6.2 Record-update loop
+----------------------
+
+The loop must keep 50 ps of setup at SS for the ECO. Its figures on the way
+are given below, from the flow's summaries (global route estimate up to the
+repair, OpenRCX parasitics after routing).
+
+========================================= ========== =========
+Form                                      Placement  After ECO
+                                          loop (ps)  loop (ps)
+========================================= ========== =========
+lookup by decoder and 64-input OR         +8.6       n/a
+lookup by a shift of the mask             +42.9      n/a
+as above, review fixes, repair margin 50  +32.3      +48.5
+as above, repair margin 60 (run 15)       +32.9      +72.5
+========================================= ========== =========
+
+With the decoder, the late registration's lookup sat on the REPL select and
+cost 30 ps. In the third row the route stage's repair brought the loop to
++50.8 ps at global route, and detailed routing took 2.3 ps off it. The route
+stage now repairs setup with a 60 ps margin.
+
+6.3 Results
+-----------
+
+Run 15's route stage ended with no router marker, and its ECO stage changed
+nothing. ``eco_summary.rpt``::
+
+  record_loop_ps       72.5
+  wns_ps               47.5
+  cells                11940
+  slvt_pct             20.5
+  cell_um2             1670.9
+  utilization          52.6
+  setup_ss_ps          47.5
+  hold_ff_ps           13.1
+
+A sign-off run with its own output folder (``signoff run
+signoff/qar_slice.toml -j 3 --out build/signoff_slice_check``) passed 28
+checks, bench 15 of 15, gatesim 24 of 24, mutants, ir and drc among them,
+and failed only the record check, on the figures that the change moved::
+
+  fail cell_area_um2: 1621.5, recorded as 1475 (within 29.5)
+  fail synth_cells: 10536, recorded as 9212 (within 184)
+  fail wire_length_um: 88377, recorded as 78990 (within 1.58e+03)
