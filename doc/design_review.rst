@@ -116,9 +116,9 @@ C7     rejects of v1 and v3 overtake their       serious  a PEND reject claim re
 ===================================
 
 The rules that close C7 (specification, sections 3.1 and 5.3 to 5.8) were
-worked by hand, message by message, from the requirements and the
-specification before their RTL, by a reviewer who had no part in them. The
-findings and what became of them are given below. Twenty-one other cases,
+worked case by case, message by message, from the requirements and the
+specification before their RTL, in a review kept apart from their writing.
+The findings and what became of them are given below. Twenty-one other cases,
 C6 and C7 among them, gave the right end state.
 
 ====== ========================================= ======== ============================================ ==================================

@@ -175,9 +175,9 @@ The exception queue holds 16 records. A record that finds it full is dropped
 and counted in EXC_DROPS. At most one record enters the queue in a cycle. When
 one cycle produces several, the first in the order sequence check, event
 dispatch, registration dispatch, position update is queued and the others are
-dropped and counted. A REJECT_LOST record is made from the position update
-one cycle after ``pos_valid``, so it competes with the records of events
-taken later.
+dropped and counted. A REJECT_LOST record is made from the reject's position
+update. It competes with the records of the event taken eight cycles after
+the reject, and comes last among them.
 
 6. Register Port
 ================
