@@ -77,11 +77,13 @@ add_pdn_stripe -grid core -layer M9 -width $wide -pitch $m9_pitch \
 # 0.3 mA a crossing on V7 over a slice and 2 mA on V8 under a bump, through
 # 0.9 and 0.7 ohm.
 #
-# The rails overlap along their whole length, and at the smallest cut pitch
-# the connection held 4.2 million cuts, two thirds of the router's fixed
-# shapes and a checker's memory in each of its workers. Four times that pitch
-# still puts a cut every 0.144 um on each rail.
-add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.144 0.144}
+# The rails overlap along their whole length, and the connection holds 4.2
+# million cuts, two thirds of the router's fixed shapes. At four times the
+# smallest cut pitch each cut got a pad of its own along the M2 rail, and
+# the router's first five passes in run 14a ended with 25,686 to 4,620
+# markers, most of them M2 end-of-line keep-outs and M3 shorts, where run 13
+# had 15,127 to 57, so the arrays stay continuous.
+add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -max_rows 3 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 3 -max_columns 3

@@ -154,10 +154,13 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/hash/cts
 
 # The router runs at a pinned thread count, so that its result repeats
 # whatever THREADS says. Its memory peaks in the first stubborn tiles pass,
-# where every worker of a batch keeps its checker until the batch ends; run
-# 13 read 38.7 GB there at twelve threads, with 4.2 million M1-M2 grid cuts.
-# The stage does not start with less than TOP_ROUTE_MEMORY_GB available and
-# stops itself before the machine runs out.
+# where every worker of a batch keeps its checker, with the fixed shapes of
+# its window, until the batch ends, about 0.5 GB for each marker left; run
+# 13 read 38.7 GB there at twelve threads with 39 markers, run 12b 45.8 GB
+# with 44. Fewer threads do not lower that peak, since it is set by the
+# workers kept and not by those running. The stage does not start with less
+# than TOP_ROUTE_MEMORY_GB available and stops itself before the machine
+# runs out.
 TOP_ROUTE_THREADS   := 12
 TOP_ROUTE_MEMORY_GB ?= 40
 
