@@ -886,3 +886,57 @@ A second ``make signoff THREADS=12`` at commit 4023d47 passed 14 of its 15
 steps: both levels gave SIGNOFF PASS again (27 and 29 checks), flat
 timing was up to date from the run of d3cd26b's script on the same
 databases, and only record case C7 failed.
+
+13. Run 14: Remembered Rejects and Slice Pin Slews
+==================================================
+
+Top run 14 started from slice run 15's views on the RTL of commit b7f62f6,
+whose top also turns each LOST update into a REJECT_LOST record, with the
+design-wide slew limit of commit 50d4b73 and the M1-M2 rail cuts at a
+0.144 um pitch of commit 3d15ed3.
+
+13.1 Placement and tree
+-----------------------
+
+Placement read -138.0 ps of setup at SS on ``u_seq_check`` (run 13: +6.6 ps)
+with 26,398 cells (run 13: 25,142). The slew limit made repair_design buffer
+463 nets with 1,449 buffers, most of them the operation feeds that reach four
+slices each. The tree stage read -36.9 ps with SS and FF loaded and -72.3 ps
+with SS alone, on ``ev_data`` inputs as in run 13 (-28.0 and -59.2 ps), and
+inserted 4,191 hold buffers, where run 13's stage inserted 3,172. Of the
+4,266 hold cells in the routed netlist, 871 feed the exception queue's store,
+481 the sequence check's range table, 467 the registration queue and 62 the
+new ``lost_mid_fields`` register, which takes its fields from the early
+clocked ``pos_out_data`` flops and needed up to 363 ps of hold delay. The
+global route had no overflow (14.8% of the resources in use, 587,784 um of
+wire) and its repair reached +30.3 ps of setup and -1.6 ps of hold.
+
+13.2 Router
+-----------
+
+Run 14a's router ended its first five passes with the markers below, where
+run 13 had 15,127, 3,663, 3,242, 290 and 57::
+
+  25686 10588 9735 5380 4647
+
+Most were M3 shorts (2,673 after the third pass), M2 and M4 end-of-line
+keep-outs (1,383 and 1,017) and M3 spacings. It was stopped in its sixth
+pass, which had moved 27 markers in 40% of the die. Its memory peaked at
+16.3 GB in the passes that ran, against 19.5 GB in run 13's, so the thinner
+rail cuts took about a fifth off the router's memory in these passes.
+
+Run 14b put the M1-M2 cuts back at their smallest pitch (commit 4124e3b),
+since each cut at 0.144 um had its own M2 pad along the rail. Its first
+pass ended with exactly 25,686 markers again, at 19.9 GB, so the cuts were
+not the cause, and it was stopped in its second pass. A diagnosis run of
+two passes on its global route, meant to write the markers' places, hit its
+own 30 minute limit before writing them.
+
+The markers therefore come from the netlist and placement that runs 14a and
+14b share. The changes from run 13 there are the 1,449 slew buffers at the
+slice inputs, about 1,000 more hold cells, and the new logic of the LOST
+records. Run 14c removes the design-wide slew limit again, to see whether
+the router's first pass returns to run 13's figure.
+
+Run 14c's placement read -10.0 ps of setup at SS with 25,651 cells, against
+-138.0 ps and 26,398 cells with the limit.

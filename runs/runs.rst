@@ -33,6 +33,9 @@ slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0       
 slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0   1,524
 slice 13       5e19848  ECO, routed  +49.4           0        +5.8      0                 0   1,524
 slice 14       bd58914  ECO, routed  +49.4           0        +5.8      0                 0   1,524
+slice 15       b7f62f6  placement    +32.9           0        n/a       0                 n/a 1,522
+slice 15       b7f62f6  clock tree   +53.3           0        +15.0     n/a               n/a 1,663
+slice 15       b7f62f6  ECO, routed  +47.5           0        +13.1     0                 0   1,671
 top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
 top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
 top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
