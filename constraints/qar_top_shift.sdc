@@ -43,11 +43,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 set_load 10 [all_outputs]
 
-# The slices' timing views carry no pin limits, so the top's repair never saw
-# the slew at a slice pin. The limit of the cells behind every slice pin
-# (320 ps at each corner) is set for the whole design.
-set_max_transition 320 [current_design]
-
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]

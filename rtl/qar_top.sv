@@ -375,9 +375,15 @@ module qar_top #(
     end
   end
 
-  // Sequence number, version and series of a reject that the record lost
+  // Sequence number, version and series of a reject that the record lost.
+  // They are taken from the chain in a register of their own beside
+  // pos_out_data, whose clock comes early for the output budget: captured
+  // from pos_out_data, each bit needed up to 363 ps of hold delay.
+  logic [50:0] lost_out_fields;
+
   always_ff @(posedge clk) begin
-    lost_mid_fields <= {pos_out_data[60:29], pos_out_data[28:21], pos_out_data[20:10]};
+    lost_out_fields <= chain_data[0][60:10];
+    lost_mid_fields <= lost_out_fields;
   end
 
   // --------------------------------------------------------------------------
