@@ -3,7 +3,7 @@
 # Sign-off configuration of the reconciler top level
 # ============================================================================
 
-include = ["signoff/qar_top.limits.toml", "signoff/qar_top_power.toml"]
+include = ["signoff/qar_top.limits.toml", "signoff/qar_top_power.toml", "signoff/qar_top_common.toml"]
 design  = "design.json"
 
 # The top's die is fourteen times the slice's and its own logic has 2.5
@@ -17,94 +17,7 @@ odb   = "build/qar_top/final.odb"
 gds   = "build/qar_top/final.gds"
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/qar_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/qar_top_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------------
-
-# Scan ports carry nothing in func and have no outside budget there. They
-# are held to 30% of the cycle, as in the slice.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.333]
-output_ns = [0.0, 0.333]
-
-[[timing.offset]]
-name   = ["pos_out_valid*", "pos_out_data*"]
-reason = "pos_* are timed against the clock pin, so the pos_out flops hang on a short clock branch near the pin, outside the window around the mean register arrival"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-# Synthesis names a register after the port it drives, so the last stage of
-# u_cfg_reset_sync is reset_out_n and hold_wdata is seq_load_value.
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "cfg_rst_n", "u_cfg_reset_sync*reset_out_n*"]
-modes  = ["func"]
-reason = "rst_n and cfg_rst_n each enter a two-stage qar_reset_sync (u_core_reset_sync, u_cfg_reset_sync), and the synchronized cfg_clk reset enters a third (u_cfg_reset_to_core) on clk"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n", "u_cfg_reset_sync*reset_out_n*"]
-modes  = ["shift"]
-reason = "in shift every chain flop takes its scan input through its mux, and the synchronizer flops, which have asynchronous resets, stay out of the chains"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_csr*req_q*"]
-reason = "register port request, a level held until the acknowledge, into a two-stage qar_sync on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_csr*done_q*"]
-reason = "register port acknowledge, a level held until the request falls, into a two-stage qar_sync on cfg_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr*hold_we*", "u_csr*hold_word*", "u_csr*seq_load_value*"]
-reason = "command, address and write data load with the request and are held until the acknowledge. The clk side uses them only behind the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr*rdata_hold*"]
-reason = "read data loads with the acknowledge and is held, and csr_rdata takes it only behind the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and the chain-end flops are added in the layout, and scan_en also drives the clock gates' test enable"
-
-[[allow]]
-what   = "constant_output"
-names  = ["exc_data[3]"]
-reason = "exception codes run from 1 to 5, so bit 3 of the code field is always 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["csr_addr[0]", "csr_addr[1]"]
-reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits select nothing"
-
-# ----------------------------------------------------------------------------
-# Macros
+# The slice
 # ----------------------------------------------------------------------------
 
 [[macro]]
@@ -112,7 +25,3 @@ name = "qar_slice"
 lef  = "build/qar_slice/views/qar_slice.lef"
 gds  = "build/qar_slice/final.gds"
 lib  = { slow = "build/qar_slice/views/qar_slice_ss.lib", typical = "build/qar_slice/views/qar_slice_tt.lib", fast = "build/qar_slice/views/qar_slice_ff.lib" }
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
