@@ -1,18 +1,18 @@
 name,figure,value
 qar_slice,bench_events_per_cycle,1
 qar_slice,bench_legs_per_cycle,1
-qar_slice,cell_area_um2,1474.99
+qar_slice,cell_area_um2,1621.54
 qar_slice,core_area_um2,7446.3
 qar_slice,die_area_um2,7847.54
 qar_slice,excepted_endpoints,0
 qar_slice,exceptions,2
-qar_slice,hold_slack_ns,0.005803
+qar_slice,hold_slack_ns,0.013085
 qar_slice,period_ns,1.111
-qar_slice,power_mw,54.1215
-qar_slice,setup_slack_ns,0.049376
-qar_slice,synth_cells,9212
+qar_slice,power_mw,54.3654
+qar_slice,setup_slack_ns,0.047536
+qar_slice,synth_cells,10536
 qar_slice,timed_endpoints,7222
-qar_slice,wire_length_um,78990.5
+qar_slice,wire_length_um,88376.5
 qar_top,bench_events_per_cycle,1
 qar_top,bench_legs_per_cycle,1
 qar_top,cell_area_um2,4521.78
