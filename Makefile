@@ -22,6 +22,12 @@ FORCE:
 -include flow/top/top.mk
 -include flow/top/feed_points.mk
 
+# The ECO of the replace rule, on a patched copy of the RTL and tests
+-include eco/eco.mk
+
+# Hand-off views of both levels
+-include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -64,9 +70,24 @@ test-records:
 signoff:
 	bash scripts/signoff.sh
 
+# The release bars on each configuration, after make signoff has built and
+# signed every level. The tops' levels checks read the slices' runs of make
+# signoff from build/signoff.
+.PHONY: release
+RELEASE_CONFIGS := qar_slice qar_top qar_slice-eco qar_top-eco
+release:
+	@failed=0; for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release -j $(THREADS) --out $(BUILD)/release/$$config \
+	    > $(BUILD)/release_$$config.log 2>&1; \
+	  echo "$$config: $$(grep '^SIGNOFF ' $(BUILD)/release_$$config.log | tail -n 1)"; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/release_$$config.log || failed=1; \
+	done; exit $$failed
+
 # Renews runs/signoff.csv from a full sign-off run of each level on the
 # built layouts. Run it after a change that moves the figures, and commit the
 # file with the run named.
 record:
 	signoff run signoff/qar_slice.toml -j $(THREADS) --record
 	signoff run signoff/qar_top.toml -j $(THREADS) --record
+	signoff run signoff/qar_slice-eco.toml -j $(THREADS) --record
+	signoff run signoff/qar_top-eco.toml -j $(THREADS) --record

@@ -12,7 +12,7 @@ ECO_PATCH   ?= eco/rtl/replace_rule.patch
 ECO_DIR     ?= $(BUILD)/eco
 ECO_RTL     := $(ECO_DIR)/rtl
 ECO_SYNTH   ?= $(BUILD)/eco_synth
-ECO_THREADS ?= 1
+ECO_THREADS ?= $(or $(THREADS),1)
 
 # Frozen synthesis
 ECO_FROZEN_STAT ?= $(BUILD)/qar_slice/orfs/reports/asap7/qar_slice/base/synth_stat.txt
@@ -157,3 +157,126 @@ ECO_MAIN_OUT := $(BUILD)/eco_tb/main
 
 eco-main-bench: eco-tree
 	bash eco/tb/run_main_bench.sh $(ECO_DIR) $(ECO_MAIN_OUT)
+
+# ----------------------------------------------------------------------------
+# ECO on the frozen routed slice
+# ----------------------------------------------------------------------------
+
+# The frozen slice's routed database and netlist are the start. The cones of
+# the changed endpoints come from the patched RTL's synthesis: the 32 LIVE
+# size bits of the record written back (the bits that the carry can change)
+# and the report bit that says a record is new or was carried into.
+ECO_SLICE      ?= $(BUILD)/qar_slice_eco
+ECO_FROZEN     ?= $(BUILD)/qar_slice
+ECO_SLICE_SDC  := $(abspath constraints/qar_slice_func.sdc)
+ECO_ASAP7      := $(FLOW_HOME)/platforms/asap7
+ECO_LEFS       := $(foreach flavor,R L SL,$(ECO_ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                  $(ECO_ASAP7)/lef/fakeregfile_128x64.lef
+ECO_LIBERTY     = $(sort $(wildcard $(foreach group,AO OA SIMPLE INVBUF,$(foreach flavor,R L SL, \
+                    $(ECO_ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)VT_SS_nldm_2[0-2]*.lib.gz))))
+ECO_TARGETS    := $(foreach bit,$(shell seq 56 71) $(shell seq 88 103),record_out[$(bit)]) \
+                  's2_report[127]$$_DFF_P_:D'
+
+# Setup margin at SS of the placement session (estimated parasitics, which
+# read the frozen slice 12.6 ps better than its extraction) and of the last
+# session (extracted), and the floor that no flavor swap may take hold at FF
+# under
+ECO_PLACE_MARGIN_PS ?= 25
+ECO_ROUTE_MARGIN_PS ?= 15
+ECO_HOLD_FLOOR_PS   ?= 8
+
+ECO_SLICE_ENV = ECO_FROZEN_DB=$(abspath $(ECO_FROZEN))/final.odb ECO_BUILD=$(abspath $(ECO_SLICE)) \
+                ECO_CONE=$(abspath $(ECO_SLICE))/cone.json SLICE_SDC=$(ECO_SLICE_SDC) \
+                ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+define eco_openroad
+	@mkdir -p $(ECO_SLICE)/logs
+	@echo "openroad $(1) > $(ECO_SLICE)/logs/$(2).log"
+	@$(ECO_SLICE_ENV) $(3) openroad -no_init -no_splash -exit $(1) > $(ECO_SLICE)/logs/$(2).log 2>&1 \
+	  || { grep -v 'STA-1111\|STA-1140' $(ECO_SLICE)/logs/$(2).log | tail -n 30; rm -f $@; exit 1; }
+endef
+
+.PHONY: eco-synth eco-slice eco-slice-views
+
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory -f Makefile slice-synth BUILD=$(BUILD) \
+	  SLICE_BUILD=$(ECO_SYNTH) SLICE_RTL="$(ECO_SLICE_RTL)" THREADS=$(ECO_THREADS)
+
+$(ECO_SLICE)/hash/cone: FORCE | eco-synth $(ECO_FROZEN)/final.gds
+	@flow/update_hash.sh $@ $(ECO_SYNTH)/synth.v $(ECO_FROZEN)/final.v eco/scripts/eco_cone.py
+
+$(ECO_SLICE)/cone.json: $(ECO_SLICE)/hash/cone
+	python3 eco/scripts/eco_cone.py $(ECO_SYNTH)/synth.v $(ECO_LEFS) \
+	  --target $(ECO_TARGETS) --frozen $(ECO_FROZEN)/final.v --liberty $(ECO_LIBERTY) \
+	  --out $@.tmp | tee $(ECO_SLICE)/cone.log
+	mv $@.tmp $@
+
+$(ECO_SLICE)/hash/eco_route: $(ECO_SLICE)/cone.json FORCE
+	@flow/update_hash.sh $@ $< $(ECO_FROZEN)/final.odb $(ECO_SLICE_SDC) eco/scripts/slice_eco.tcl \
+	  eco/scripts/eco_swaps.tcl flow/top/eco_common.tcl flow/common/read_asap7.tcl \
+	  flow/common/report_timing.tcl eco/eco.mk
+
+$(ECO_SLICE)/eco_route.odb: $(ECO_SLICE)/hash/eco_route
+	$(call eco_openroad,eco/scripts/slice_eco.tcl,eco_route,ECO_SETUP_MARGIN_PS=$(ECO_PLACE_MARGIN_PS))
+
+$(ECO_SLICE)/hash/eco: $(ECO_SLICE)/eco_route.odb FORCE
+	@flow/update_hash.sh $@ $< eco/scripts/slice_eco_swaps.tcl \
+	  eco/scripts/eco_swaps.tcl flow/top/eco_common.tcl
+
+$(ECO_SLICE)/eco.odb: $(ECO_SLICE)/hash/eco
+	$(call eco_openroad,eco/scripts/slice_eco_swaps.tcl,eco,ECO_SETUP_MARGIN_PS=$(ECO_ROUTE_MARGIN_PS))
+
+# Fill, GDS and timing views come from the slice's own stages, run in the
+# ECO's folder
+$(ECO_SLICE)/hash/final: $(ECO_SLICE)/eco.odb FORCE
+	@flow/update_hash.sh $@ $< flow/common/read_asap7.tcl flow/slice/final.tcl
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/hash/final
+	$(call eco_openroad,flow/slice/final.tcl,final,SLICE_BUILD=$(abspath $(ECO_SLICE)))
+
+$(ECO_SLICE)/klayout.lyt: $(ECO_FROZEN)/klayout.lyt
+	cp $< $@
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb $(ECO_SLICE)/klayout.lyt
+	$(call slice_stream,$(ECO_SLICE))
+
+$(ECO_SLICE)/hash/views: $(ECO_SLICE)/eco.odb FORCE
+	@flow/update_hash.sh $@ $< $(ECO_SLICE)/eco.sdc $(ECO_SLICE)/eco.spef \
+	  flow/common/read_asap7.tcl flow/slice/views.tcl
+
+$(ECO_SLICE)/views/ROUTED: $(ECO_SLICE)/hash/views
+	$(call slice_views,eco,$(ECO_SLICE))
+	@echo "views from the ECO's eco.odb" > $@
+
+# The sign-off configuration's [frozen] table lists the removed cells. It
+# is committed; the ECO's build fails if the ECO removes other cells than
+# it lists, and make eco-frozen-table writes it anew.
+.PHONY: eco-frozen-table eco-frozen-check
+eco-frozen-table: $(ECO_SLICE)/eco_route.odb
+	python3 eco/scripts/frozen_table.py $(ECO_SLICE)/reports/eco_removed.txt signoff/qar_slice-eco.frozen.toml
+
+eco-frozen-check: $(ECO_SLICE)/eco_route.odb
+	python3 eco/scripts/frozen_table.py $(ECO_SLICE)/reports/eco_removed.txt signoff/qar_slice-eco.frozen.toml --check
+
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/ROUTED eco-frozen-check
+eco-slice-views: $(ECO_SLICE)/views/ROUTED
+
+# ----------------------------------------------------------------------------
+# The top with the ECO slice
+# ----------------------------------------------------------------------------
+
+# The top's database stays as it is. Its layout is streamed again with the
+# ECO slice's GDS, and flat timing reads the ECO slice at all eight
+# placements.
+ECO_TOP ?= $(BUILD)/qar_top_eco
+
+$(ECO_TOP)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(ECO_SLICE)/final.gds
+	$(call top_stream,$(ECO_SLICE)/final.gds,$(ECO_TOP)/logs)
+
+.PHONY: eco-top eco-flat-timing
+eco-top: $(ECO_TOP)/final.gds $(ECO_SLICE)/views/ROUTED
+
+eco-flat-timing: eco-top
+	$(MAKE) --no-print-directory -f Makefile flat-timing BUILD=$(BUILD) \
+	  FLAT_OUT=$(BUILD)/flat_timing_eco \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE)/final.v FLAT_SLICE_SPEF=$(ECO_SLICE)/eco.spef

@@ -94,3 +94,13 @@ check-bad-inputs: $(CHECK_SLICE_DB) $(CHECK_SLICE_NETLIST)
 	  flow/top/route_guard.sh $(CHECK_CASES)/route_floor.log $(CHECK_CASES)/route_floor.rpt 1 -- sleep 60
 	$(CHECK_EXPECT) route_memory_good $(CHECK_CASES)/route_memory_good.log pass "router peak resident" -- \
 	  bash -c 'flow/top/route_guard.sh $(CHECK_CASES)/route_good.log $(CHECK_CASES)/route_good.rpt 1 -- true && cat $(CHECK_CASES)/route_good.rpt'
+	printf '_1_\nplace2\n' > $(CHECK_CASES)/eco_removed.txt
+	printf '_1_\nplace2\n_3_\n' > $(CHECK_CASES)/eco_removed_more.txt
+	python3 eco/scripts/frozen_table.py $(CHECK_CASES)/eco_removed.txt $(CHECK_CASES)/eco_frozen.toml \
+	  > $(CHECK_CASES)/eco_frozen_write.log 2>&1
+	$(CHECK_EXPECT) eco_table_good $(CHECK_CASES)/eco_table_good.log pass "matches the ECO's 2 removed cells" -- \
+	  python3 eco/scripts/frozen_table.py $(CHECK_CASES)/eco_removed.txt $(CHECK_CASES)/eco_frozen.toml --check
+	$(CHECK_EXPECT) eco_table_more $(CHECK_CASES)/eco_table_more.log fail "differs from the ECO's removed cells" -- \
+	  python3 eco/scripts/frozen_table.py $(CHECK_CASES)/eco_removed_more.txt $(CHECK_CASES)/eco_frozen.toml --check
+	$(CHECK_EXPECT) eco_cone_target $(CHECK_CASES)/eco_cone_target.log fail "target no_such_net (net no_such_net) has no driving cell" -- \
+	  python3 eco/scripts/eco_cone.py $(CHECK_SLICE_NETLIST) $(ECO_LEFS) --target no_such_net --out $(CHECK_CASES)/eco_cone.json

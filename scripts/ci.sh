@@ -54,6 +54,11 @@ step scan_hop       make build/qar_slice/place.v check-scan-hop-slice check-scan
 # Directed record cases: C6, C7 and the review cases of the remembered rejects
 step record_cases   make test-records
 
+# The replace rule ECO: the top bench on the patched RTL and tests, and the
+# rule's directed cases, which must fail on the frozen RTL
+step eco_function   bash -c "make eco-tree && signoff run signoff/qar_top-eco.toml --only lock,design,bench --out build/ci/eco_top_function"
+step eco_cases      make eco-tests eco-tests-frozen
+
 # Own checks of floorplan, scan and threshold-voltage targets
 step floorplan      make check-floorplan-slice check-vt-slice
 step bad_inputs     make check-bad-inputs

@@ -125,17 +125,23 @@ $(SLICE_BUILD)/klayout.lyt: $(SLICE_LYT)
 	@rm -f $@.tmp
 	@! grep -q '<lef-files>/\.' $@ || { echo "klayout.lyt: relative LEF path"; rm -f $@; exit 1; }
 
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt
+# $(1) is the folder of final.def and klayout.lyt; the ECO streams its own
+define slice_stream
 	@rm -f $@
+	@mkdir -p $(1)/logs
 	GDS_ALLOW_EMPTY="fake.*" klayout -zz \
-	  -rd design_name=qar_slice -rd in_def=$(SLICE_BUILD)/final.def \
+	  -rd design_name=qar_slice -rd in_def=$(1)/final.def \
 	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/gds.log 2>&1 \
-	  || { tail -n 40 $(SLICE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
-	@! grep -in "warn\|error" $(SLICE_BUILD)/logs/gds.log \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	  || { tail -n 40 $(1)/logs/gds.log; rm -f $@; exit 1; }
+	@! grep -in "warn\|error" $(1)/logs/gds.log \
 	  | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match\|Joining path" \
 	  || { rm -f $@; exit 1; }
+endef
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt
+	$(call slice_stream,$(SLICE_BUILD))
 
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/route.odb
@@ -149,15 +155,17 @@ slice-final: $(SLICE_BUILD)/final.gds
 # Each corner is written in a session of its own. slice-views writes the
 # provisional views from placement, slice-views-route those from the routed
 # database, into the same folder.
+# $(2), where given, is another folder with the stage's database, SDC and
+# parasitics (the ECO's)
 define slice_views
-	@mkdir -p $(SLICE_BUILD)/logs
+	@mkdir -p $(or $(2),$(SLICE_BUILD))/logs
 	@rm -f $@
 	@for corner in SS TT FF; do \
-	  echo "openroad flow/slice/views.tcl ($(1), $$corner) > $(SLICE_BUILD)/logs/views_$(1)_$$corner.log"; \
-	  $(SLICE_ENV) VIEW_STAGE=$(1) VIEW_CORNER=$$corner \
+	  echo "openroad flow/slice/views.tcl ($(1), $$corner) > $(or $(2),$(SLICE_BUILD))/logs/views_$(1)_$$corner.log"; \
+	  $(SLICE_ENV) SLICE_BUILD=$(abspath $(or $(2),$(SLICE_BUILD))) VIEW_STAGE=$(1) VIEW_CORNER=$$corner \
 	    openroad -no_init -no_splash -exit flow/slice/views.tcl \
-	    > $(SLICE_BUILD)/logs/views_$(1)_$$corner.log 2>&1 \
-	    || { tail -n 40 $(SLICE_BUILD)/logs/views_$(1)_$$corner.log; exit 1; }; \
+	    > $(or $(2),$(SLICE_BUILD))/logs/views_$(1)_$$corner.log 2>&1 \
+	    || { tail -n 40 $(or $(2),$(SLICE_BUILD))/logs/views_$(1)_$$corner.log; exit 1; }; \
 	done
 endef
 
@@ -204,28 +212,6 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.odb flow/common/layout_picture.py
 	  > $(SLICE_BUILD)/logs/picture.log 2>&1
 
 slice-picture: $(SLICE_BUILD)/place.png
-
-# ----------------------------------------------------------------------------
-# Hand-off views for chip integration
-# ----------------------------------------------------------------------------
-
-# Abstract, timing views of each corner, layout, netlist, parasitics and the
-# constraints the views were written from, in one folder
-SLICE_HANDOFF = $(SLICE_BUILD)/handoff
-
-$(SLICE_HANDOFF)/READY: $(SLICE_BUILD)/views/ROUTED $(SLICE_BUILD)/final.gds
-	@rm -rf $(SLICE_HANDOFF)
-	@mkdir -p $(SLICE_HANDOFF)
-	cp $(SLICE_BUILD)/views/qar_slice.lef $(SLICE_BUILD)/views/qar_slice_ss.lib \
-	  $(SLICE_BUILD)/views/qar_slice_tt.lib $(SLICE_BUILD)/views/qar_slice_ff.lib $(SLICE_HANDOFF)/
-	cp $(SLICE_BUILD)/final.gds $(SLICE_HANDOFF)/qar_slice.gds
-	cp $(SLICE_BUILD)/final.v $(SLICE_HANDOFF)/qar_slice.v
-	cp $(SLICE_BUILD)/eco.spef $(SLICE_HANDOFF)/qar_slice.spef
-	cp $(SLICE_BUILD)/views/qar_slice_views_ss.sdc $(SLICE_HANDOFF)/qar_slice.sdc
-	cd $(SLICE_HANDOFF) && sha256sum qar_slice* > READY
-
-.PHONY: slice-handoff
-slice-handoff: $(SLICE_HANDOFF)/READY
 
 # Routed layout picture, signal wires by layer
 $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/common/layout_picture.py

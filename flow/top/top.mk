@@ -203,17 +203,24 @@ $(TOP_OUT)/klayout.lyt: $(SLICE_LYT) $(TOP_SLICE_LEF)
 	@rm -f $@.tmp
 	@! grep -q '<lef-files>/\.' $@ || { echo "klayout.lyt: relative LEF path"; rm -f $@; exit 1; }
 
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TOP_SLICE_GDS)
+# $(1) is the slice's GDS and $(2) the folder of the stream's log; the ECO
+# streams the same top database with the ECO slice's GDS
+define top_stream
 	@rm -f $@
+	@mkdir -p $(2)
 	GDS_ALLOW_EMPTY="fake.*" klayout -zz \
 	  -rd design_name=qar_top -rd in_def=$(abspath $(TOP_OUT))/final.def \
-	  -rd in_files="$(SLICE_GDS) $(abspath $(TOP_SLICE_GDS))" -rd seal_file= -rd out_file=$@ \
+	  -rd in_files="$(SLICE_GDS) $(abspath $(1))" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(abspath $(TOP_OUT))/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/gds.log 2>&1 \
-	  || { tail -n 40 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
-	@! grep -in "warn\|error" $(TOP_OUT)/logs/gds.log \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -n 40 $(2)/gds.log; rm -f $@; exit 1; }
+	@! grep -in "warn\|error" $(2)/gds.log \
 	  | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match\|Joining path" \
 	  || { rm -f $@; exit 1; }
+endef
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TOP_SLICE_GDS)
+	$(call top_stream,$(TOP_SLICE_GDS),$(TOP_OUT)/logs)
 
 # The GUI session returns 0 even when its script fails, so its outputs are
 # removed first and must exist afterwards.

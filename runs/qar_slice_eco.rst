@@ -1,0 +1,80 @@
+.. ============================================================================
+.. qar_slice_eco.rst
+.. Run record of the replace rule ECO on the frozen slice
+.. ============================================================================
+
+==============================================
+Quote Acknowledgment Reconciler: Slice ECO Runs
+==============================================
+
+1. Method
+=========
+
+The ECO starts from the frozen slice's final database (slice run 16, the
+repeat of run 15 on commit 2b90b60's RTL) and the netlist that synthesis
+gives for the patched RTL (``make eco-synth``: 10,579 cells against the
+frozen synthesis's 10,544). Its steps are scripts in eco/scripts, run by
+``make eco-slice``:
+
+1. ``eco_cone.py`` takes the fan-in of the 33 changed endpoints in the
+   patched netlist: the 32 LIVE size bits of the record written back
+   (``record_out[56:71]`` and ``record_out[88:103]``, each a net to two
+   macros' write data and a forwarding register) and the D input of
+   ``s2_report[127]``, the new-or-carried bit. The walk stops at register
+   and macro outputs and at any net that the frozen routed netlist already
+   drives with the same logic: the same cells over the same inputs, buffers
+   passed through and commuting pins sorted, or the same values under 8,192
+   random patterns of the register and macro outputs, for nets that take
+   both values in at least a tenth of them.
+2. ``slice_eco.tcl`` builds the cones as new cells, moves the endpoints'
+   buffer trees onto the new outputs, removes the frozen logic that then
+   drives nothing, places the new cells at the centre of what they connect
+   to and legalizes them with every frozen cell locked, repairs setup by
+   sizing the new cells, then steps cells on the paths still under the
+   margin to a faster threshold voltage flavor (same footprint and place),
+   taking back any step that drops hold at FF under its floor, and routes.
+3. ``slice_eco_swaps.tcl`` extracts the routed database and makes the same
+   flavor steps against the extracted parasitics.
+4. The slice's own fill stage, GDS stream and timing views follow in the
+   ECO's folder, ``build/qar_slice_eco``.
+
+2. Trials
+=========
+
+Each trial ran the ECO's scripts on the same frozen database with three
+threads, beside the top's router. None of them was committed as a result.
+
+============================ ====================================================
+Trial                        Outcome
+============================ ====================================================
+Whole cones                  1,580 cells from register and macro outputs. Not
+                             placed: the cones duplicate the update's adders
+Structural reuse             983 cells; setup at the placement estimate
+                             -177.2 ps on a new MAJ ripple chain (the frozen
+                             slice reads +60.1 ps there). Sizing alone reached
+                             -130.3 ps
+Reuse by value as well       379 cells, 269 frozen cells removed, -64.2 ps at
+                             the placement estimate, -24.8 ps after sizing:
+                             the worst paths were frozen ones slowed by the
+                             new loads on reused nets
+With flavor steps            +32.9 ps setup, but hold at FF fell to -6.2 ps;
+                             a hold repair after it inserted 22 buffers and
+                             took setup to -55.1 ps
+With a hold floor            +18.6 ps setup, +6.8 ps hold at the placement
+                             estimate, 47 frozen cells stepped. The
+                             incremental global route then crashed
+                             (signal 11 in GlobalRouter::updateDirtyRoutes),
+                             since the script had destroyed removed cells'
+                             nets while the router tracked them
+Removal after the route      routed with 0 markers after 31 passes (45 min),
+                             but extraction read -49.3 ps of setup at SS
+                             (hold +11.4 ps): a new AND4x1 drove 5.8 fF in
+                             110 ps, and the reused ``_13114_`` took 15 loads.
+                             The placement estimate had read 68 ps too well.
+                             Extraction in the same session stopped with a
+                             Tcl error ("can't read key") that a fresh session
+                             did not show, so it moved to the last session
+============================ ====================================================
+
+The next trial repairs against the global route of the new and changed nets
+instead of the placement estimate.
