@@ -68,6 +68,7 @@ if {[llength $markers] != [regexp -all -line {^violation type:} $drc_text]} {
 }
 
 set kept {}
+set cleared 0
 set vias_report [open $reports/eco_vias.rpt w]
 set removed_total 0
 foreach marker $markers {
@@ -141,6 +142,26 @@ foreach marker $markers {
       incr removed
     }
   }
+  # A short with a supply whose shapes the router's own via repair
+  # (-repair_pdn_vias) removed after it wrote its report is gone: the supply
+  # has no shape on the marker's layer there any more
+  if {$removed == 0 && [llength $supply] > 0 && $signal > 0} {
+    set present 0
+    foreach net $supply {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {$layer in [sbox_layers $sbox] && [box_overlaps [sbox_rect $sbox] $area]} {
+            set present 1
+          }
+        }
+      }
+    }
+    if {!$present} {
+      puts $vias_report "cleared: no [join [lmap net $supply {$net getName}] ,] shape left on $layer at $mx0 $my0 $mx1 $my1"
+      incr cleared
+      continue
+    }
+  }
   if {$removed == 0} {
     lappend kept $marker
   }
@@ -149,6 +170,7 @@ foreach marker $markers {
 close $vias_report
 dict set summary route_markers [llength $markers]
 dict set summary grid_shapes_removed $removed_total
+dict set summary markers_cleared $cleared
 dict set summary markers_kept [llength $kept]
 
 # The markers left for the final stage, in the router's format
