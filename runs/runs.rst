@@ -36,6 +36,7 @@ slice 14       bd58914  ECO, routed  +49.4           0        +5.8      0       
 slice 15       b7f62f6  placement    +32.9           0        n/a       0                 n/a 1,522
 slice 15       b7f62f6  clock tree   +53.3           0        +15.0     n/a               n/a 1,663
 slice 15       b7f62f6  ECO, routed  +47.5           0        +13.1     0                 0   1,671
+slice 16       2b90b60  ECO, routed  +47.5           0        +13.1     0                 0   1,671
 top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
 top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
 top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
@@ -66,6 +67,14 @@ top   13       bd58914  GRT repair   +23.5           n/a      -7.9      0       
 top   13       bd58914  routed       +13.0           0        +3.9      0                 1   n/a
 top   13       bd58914  ECO          +13.0           0        +5.3      n/a               0   n/a
 top   13       e5a1560  sign-off     +13.0           0        +4.9      n/a               0   4,522
+top   14a      b7f62f6  placement    -138.0          n/a      n/a       0                 n/a n/a
+top   14a      b7f62f6  router       stopped         n/a      n/a       0                 4647 n/a
+top   14c      5aef5d5  placement    -10.0           n/a      n/a       0                 n/a n/a
+top   15       2b90b60  placement    +6.6            0        n/a       0                 n/a 4,023
+top   15       2b90b60  clock tree   +2.4 (SS)       0        +12.9     n/a               n/a n/a
+top   15       2b90b60  GRT repair   +30.0           n/a      -13.0     0                 n/a n/a
+top   15       2b90b60  routed       -4.8            -14.3    +2.2      0                 8   n/a
+top   15       84d91e3  ECO          +12.9           0        -1.7      n/a               0   n/a
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
@@ -82,3 +91,8 @@ the kernel stopped for want of memory in its ninth pass with 44 markers
 (runs/qar_top_route.rst, section 7.8). Run 12b rebuilt the top from its
 grid with capped V7 and V8 arrays and repeated run 12's figures to the
 router.
+
+Top run 14c's router result was lost with its machine. Top run 15's clock
+tree row gives setup with SS alone; its ECO row's hold is the shift mode's at
+FF (func +2.2 ps), and its DRC column counts the markers that the ECO stage
+left, the two it cleared included (runs/qar_top_route.rst, section 14).

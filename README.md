@@ -8,7 +8,7 @@ position update with the filled quantity and notional. It is built in ASAP7 for
 each with eight `fakeregfile_128x64` macros) around a spine of top logic
 (`qar_top`).
 
-![Routed slice: signal wires by layer over the macro row](runs/qar_slice_route.png)
+![Routed top, run 15: signal wires by layer over the eight slices](runs/qar_top_route.png)
 
 The function, ports and registers are in Quote Acknowledgment Reconciler:
 Specification and its Interface document, with the floorplans, the slice's
@@ -17,37 +17,45 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-The frozen design is not signed off at this commit. Record case C7 is
-closed in the specification, the record model, the RTL and the directed
-tests, and the slice was rebuilt on it (slice run 15), but the top has not
-been routed on the new slice: top runs 14a and 14b were stopped because their
-router did not converge (runs/qar_top_route.rst, section 13).
+The design is not signed off at this commit, and release 1.0 is not made.
+The frozen slice passes sign-off; the frozen top is routed on it but its
+sign-off run is not complete in this record; the ECO of the replace rule has
+its scripts but no final slice yet. `make signoff` has not been run from an
+empty build folder at one commit.
 
-- Record case C7 (specification, section 5.8) is closed: a PEND reject claim
-  remembers older rejected versions, and a late registration of one is
-  dropped. A rejected version that the record cannot remember is reported
-  as result LOST with a REJECT_LOST exception record, and the quoting engine
-  keeps a version step limit that makes this impossible in legal traffic.
-  The rules were reviewed case by case before the RTL (design review,
-  section 4), `make model` passes every model at its stated size, and `make
-  test-records` passes C6, C7 and the eight review cases.
-- Slice run 15 (commit b7f62f6) passed 28 of the sign-off command's checks
-  in a run of its own and failed only the record check, whose figures the
-  change moved (runs/qar_slice_route.rst, section 6). The record-update loop
-  keeps +72.5 ps at SS for the ECO.
-- The last signed-off top is run 13 on the slice without the remembered
-  rejects (SIGNOFF PASS at commit e5a1560, runs/history.rst). Its figures
-  below are marked as such.
-- The ECO of the replace rule has its specification section, review, RTL
-  patch, model patch and test patch under eco/, each run on the patched copy
-  (`make -f Makefile -f eco/eco.mk eco-tests`: 14 of 14 cases). Its physical
-  ECO on the frozen slice database, and the top's ECO sign-off, are not
-  started.
+- Record case C7 is closed in the specification (section 5.8), the record
+  model, the RTL and the directed tests (`make test-records`: C6, C7 and
+  eight review cases). Design review, section 4.
+- Slice run 16 (commit 2b90b60, from an empty build folder on this machine)
+  repeats run 15 and gives SIGNOFF PASS with 28 checks; its figures are in
+  runs/signoff.csv (commit fbb995d).
+- Top run 15 (commit 2b90b60's RTL and constraints, flow of commit 84d91e3)
+  routed with 8 router markers, all cleared by its ECO stage: setup +12.9 ps
+  at SS, hold +2.2 ps at FF in func and -1.7 ps in shift, at `scan_out[8]`
+  (runs/qar_top_route.rst, section 14). The shift hold miss needs a metal
+  ECO with a hold cell, which was not made.
+- F3 is fixed at its cause: the slice's timing views carry the pin limits of
+  the cells behind each pin, so the top's repair sees the slew at every slice
+  input (412 nets buffered). Flat timing fails on any slew or capacitance
+  violation on a net that crosses the level boundary.
+- F4: the top's router peaked at 23.7 GB at twelve threads in run 15 (13.4
+  GB left on the machine); the stage needs 40 GB free to start and stops
+  itself at a floor.
+- The replace rule is in the specification (section 5.10), the interface
+  (section 9) and the design review (section 5). Its RTL, model and test
+  patches are under eco/. The physical ECO (`make eco-slice`) builds 379 new
+  cells from the patched RTL's cones on the frozen routed slice, with 269
+  frozen cells removed and every other cell locked; its trials are in
+  runs/qar_slice_eco.rst. The trial on the global route's parasitics was
+  still in detailed routing at this commit, and no ECO slice has been signed
+  off. `qar_slice-eco`, `qar_top-eco`, the top's hand-off views and `make
+  handoff` are written but not yet run.
 
-The RTL is frozen at commit 718ef81. Two changes have been made since, each
-naming its reason: commit bd58914 holds the position outputs low while
-`scan_en` is high (sign-off sdc item output_delay/shift), and commit b7f62f6
-closes record case C7 (`make test-c7`).
+The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
+commit bd58914 (position outputs held low in shift, sign-off item
+output_delay/shift), commit b7f62f6 (record case C7, `make test-c7`) and
+commit 2b90b60 (the lost reject's fields in a register of their own, for
+hold: up to 363 ps of hold delay in top run 14).
 
 ## Targets
 
@@ -55,61 +63,55 @@ Each figure names the commit and the run that produced it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Events and registrations per cycle, sustained | 1.0 each | 1.0 each | e85c228, sign-off bench `test=workload` | met |
+| Events and registrations per cycle, sustained | 1.0 each | 1.0 each | fbb995d, slice sign-off run 16 (bench figures) | met |
 | Latency, event pin to update pin | at most 12 cycles | 10 cycles | e5a1560, `make check-latency` | met |
-| Record model | every model passes at its stated size | record 614,725 states and pipeline 12,800, both pass; VERSIONS=4 passes | 0c63329, `make model` | met |
-| Directed record cases | pass | 10 of 10 (C6, C7, review cases R3-1 to R3-9 but R3-8) | b7f62f6, `make test-records` | met |
-| Bench, coverage, mutants (slice) | pass | bench 15 of 15, mutants pass, gatesim 24 of 24 | b7f62f6, slice run 15, sign-off run of its own | met |
-| Bench, coverage, mutants (top) | pass | bench 16 of 16, 99.1% of lines and 98.9% of branches, mutants 30 of 30 and 20 of 20 | b7f62f6 RTL, `signoff run --only bench,coverage,mutants` | met |
-| Slice setup at SS, hold at FF, extracted | no violation | +47.5 ps, +13.1 ps | b7f62f6, slice run 15, ECO stage | met |
-| Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | b7f62f6, slice run 15, ECO stage | met |
-| Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | b7f62f6, slice run 15 | met |
-| Slice utilization, routed | at most 53% | 52.6% | b7f62f6, slice run 15, ECO stage | met |
-| Slice full sign-off | SIGNOFF PASS | 28 passed, record failed on the moved figures (cell area, cells, wire) | b7f62f6, slice run 15 | open until recorded |
-| Top setup at SS, hold at FF | no violation | run 13: +13.0 ps, +4.9 ps; run 14 not routed | e5a1560, top run 13 (slice without the remembered rejects) | open |
-| Top full sign-off | SIGNOFF PASS | run 13: SIGNOFF PASS, 29 checks; run 14 not routed | e5a1560, top run 13 | open |
-| Flat timing, both levels, SS and FF | no violation, no slew or capacitance violation across the level boundary | run 13: setup and hold met; 327 slew violators at SS, all on nets across the boundary, which the check now fails | 50d4b73 script, top run 13 databases | open |
-| Top router memory | inside the machine | run 13: 38.7 GB at twelve threads; the stage now needs 40 GB free to start and stops itself before the machine runs out | ca608fd, `make check-bad-inputs` shows both | met with 8 GB to spare |
-| `make signoff` from an empty build folder | pass, record compared | not run at this commit | | open |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | specification, RTL, model and test patches done; physical ECO not started | f72cff3, `eco-tests` 14 of 14 | open |
+| Record model | every model passes at its stated size | record 614,725 states, VERSIONS=4 passes | 0c63329, `make model` | met |
+| Directed record cases | pass | 10 of 10 | 2b90b60, `make test-records` | met |
+| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | 2b90b60, `signoff run --only lock,design,bench,coverage,mutants` | met |
+| Slice setup at SS, hold at FF, extracted | no violation | +47.5 ps, +13.1 ps | 2b90b60, slice run 16 | met |
+| Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | 2b90b60, slice run 16 | met |
+| Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | 2b90b60, slice run 16 | met |
+| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fbb995d, slice run 16 (`--record`) | met |
+| Top setup at SS, hold at FF | no violation | +12.9 ps; hold +2.2 ps func, -1.7 ps shift | 84d91e3, top run 15, ECO stage | open (shift hold) |
+| Top full sign-off | SIGNOFF PASS | not complete at this commit | top run 15 | open |
+| Flat timing, SS and FF, both modes | no violation, none across the level boundary | not complete at this commit | top run 15 | open |
+| Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | scripts written; no final ECO slice | a696728, runs/qar_slice_eco.rst | open |
+| `make signoff` from an empty build folder | pass, record compared | not run | | open |
+| Release 1.0 | `signoff run --release` on every configuration | not run | | open |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
-10,536 cells at synthesis (commit b7f62f6, 9,220 at the freeze). The
+10,536 cells at synthesis (commit 2b90b60; 9,220 at the freeze). The
 requirements estimated 22,000 cells a slice; with eight slices, the largest
 count accepted, the estimate is not reached, and no logic is added to reach
 it. The locked limits therefore plan the slice at its measured size, with a
-ceiling of 18,500 cells, twice the 9,220 of the freeze. The top's own
-logic is about 26,400 cells after placement in run 14 (estimate 17,000).
+ceiling of 18,500 cells, twice the 9,220 of the freeze. The top's own logic
+is 26,357 cells after placement in run 15 (estimate 17,000).
 
 ## Open items and weaknesses
 
-- The top is not routed on slice run 15. Runs 14a and 14b ended their first
-  router passes with 25,686 markers (run 13: 15,127) and converged far more
-  slowly; the cause is not yet found (runs/qar_top_route.rst, section 13).
-- The slice's port budgets for the reset and the results come from run 13's
-  top (make slice-budgets); the operations keep 667 ps, since flat timing
-  read up to 211 ps less slack than the view at slice 3, where the slice
-  inputs carried slews up to 695 ps. The budgets are to be measured again on
-  the next routed top, and the integration notes' pin table with them.
-- Flat timing now fails on slew and capacitance violations across the level
-  boundary. On run 13 all 327 violators at SS are there: 315 on operation
-  feeds from the top and 12 on the scan hop from slice 3 to slice 4. A
-  design-wide slew limit in the top's constraints gave 1,449 buffers at
-  placement and is taken out again for run 14c.
-- The REJECT_LOST fields are captured from the early clocked position flops
-  and needed up to 363 ps of hold delay at the top (62 hold cells).
+- Top shift hold at `scan_out[8]`, -1.7 ps at FF in run 15: chain 8 ends on
+  `pos_out_data[76]`, which hangs on the early clock branch of the position
+  flops, every cell of the path is already of the slowest flavor, and the
+  fix (a hold cell) needs a new route.
+- The slice ECO repairs timing on the placement or global-route estimate and
+  then routes the whole slice again: in the trial on the placement estimate
+  extraction read 68 ps worse than the estimate (-49.3 ps at SS). Its
+  detailed route takes 45 minutes and more at three threads.
+- The slice's port budgets for the operations keep 667 ps and are to be
+  measured again on top run 15 (`make slice-budgets`), and the integration
+  notes' pin table with them.
 - No counter of LOST updates exists, so a dropped REJECT_LOST record shows
   only in EXC_DROPS (design review, R3-8).
-- A rejected version's late registration can still take a free REPL when an
-  ack, fill or cancel claims a newer version first; fills of the version
-  that REPL held then report NOMATCH (specification, section 5.8).
 - OpenSTA drops the ASAP7 clock gate's clock arc when SE is held at 1, so
   the flow times shift with `scan_en` free. Every figure through
   `fakeregfile_128x64` rests on its typical view and is an estimate.
 - Icarus 13 refuses parts of the RTL, so the four-state reset check runs on
-  the synthesized netlists, and the kit has Verilog models for its R cells
-  only.
+  the synthesized netlists.
+- The ECO scripts repeat the slice flow's corner loading and reports, since
+  the frozen stages' scripts are inputs of the frozen database and were not
+  changed.
 - Earlier weaknesses and the status up to top run 13 are in runs/history.rst.
 
 ## Tools
@@ -137,7 +139,10 @@ top's router is pinned at twelve and needs 40 GB of free memory to start.
 | `make slice-budgets` | the slice's port budgets and pin table measured on the routed top |
 | `make model` | the Murphi models of the record rules and the slice pipeline |
 | `make test-records` | the directed record cases (C6, C7 and the review cases) |
-| `make -f Makefile -f eco/eco.mk eco-tests` | the replace rule's directed cases on the patched RTL |
+| `make eco-tests` | the replace rule's directed cases on the patched RTL |
+| `make eco-slice eco-top` | the ECO on the frozen routed slice, and the top's GDS with the ECO slice |
+| `make handoff` | hand-off views of both levels, frozen and ECO |
+| `make release` | `signoff run --release` on every configuration |
 | `make ci` | the continuous-integration steps |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
