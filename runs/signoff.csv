@@ -15,16 +15,16 @@ qar_slice,timed_endpoints,7222
 qar_slice,wire_length_um,88376.5
 qar_top,bench_events_per_cycle,1
 qar_top,bench_legs_per_cycle,1
-qar_top,cell_area_um2,4521.78
+qar_top,cell_area_um2,4647.87
 qar_top,core_area_um2,106417
 qar_top,die_area_um2,106716
 qar_top,excepted_endpoints,1500
 qar_top,exceptions,15
-qar_top,hold_slack_ns,0.004869
+qar_top,hold_slack_ns,-0.004435
 qar_top,max_delays_ns,1.111
 qar_top,period_ns,1.111
-qar_top,power_mw,442.164
-qar_top,setup_slack_ns,0.01296
-qar_top,synth_cells,24008
-qar_top,timed_endpoints,24465
-qar_top,wire_length_um,495249
+qar_top,power_mw,444.495
+qar_top,setup_slack_ns,0.004593
+qar_top,synth_cells,24060
+qar_top,timed_endpoints,24477
+qar_top,wire_length_um,520252
