@@ -30,10 +30,18 @@ empty build folder at one commit.
   repeats run 15 and gives SIGNOFF PASS with 28 checks; its figures are in
   runs/signoff.csv (commit fbb995d).
 - Top run 15 (commit 2b90b60's RTL and constraints, flow of commit 84d91e3)
-  routed with 8 router markers, all cleared by its ECO stage: setup +12.9 ps
-  at SS, hold +2.2 ps at FF in func and -1.7 ps in shift, at `scan_out[8]`
-  (runs/qar_top_route.rst, section 14). The shift hold miss needs a metal
-  ECO with a hold cell, which was not made.
+  routed with 8 router markers, all cleared by its ECO stage
+  (runs/qar_top_route.rst, section 14). Its sign-off run gives SIGNOFF FAIL
+  with 27 checks passed: hold at `scan_out[8]` misses by 4.4 ps at FF, and
+  the registration's tag bits are unread in the final netlist. Both are in
+  signoff/pending with their causes; the hold miss needs a metal ECO with a
+  hold cell, which was not made.
+- F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
+  700 ps for the operations, 514 ps for the results and 354 ps for the reset,
+  each with equal top and slice margins; the slice still carries 667, 517
+  and 443 ps, since changing them rebuilds both levels. The pin table with
+  each group's flat slack at all eight placements is
+  runs/slice_pins_run15.txt.
 - F3 is fixed at its cause: the slice's timing views carry the pin limits of
   the cells behind each pin, so the top's repair sees the slew at every slice
   input (412 nets buffered). Flat timing fails on any slew or capacitance
@@ -72,9 +80,9 @@ Each figure names the commit and the run that produced it.
 | Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | 2b90b60, slice run 16 | met |
 | Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | 2b90b60, slice run 16 | met |
 | Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fbb995d, slice run 16 (`--record`) | met |
-| Top setup at SS, hold at FF | no violation | +12.9 ps; hold +2.2 ps func, -1.7 ps shift | 84d91e3, top run 15, ECO stage | open (shift hold) |
-| Top full sign-off | SIGNOFF PASS | not complete at this commit | top run 15 | open |
-| Flat timing, SS and FF, both modes | no violation, none across the level boundary | not complete at this commit | top run 15 | open |
+| Top setup at SS, hold at FF | no violation | sign-off: setup +4.6 ps at SS; hold -4.4 ps at scan_out[8] at FF in both modes | 84d91e3, top run 15, sign-off run | open (pending) |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed (drc, lvs, ir, electrical, routing, levels among them), slack and structure failed, both in signoff/pending | 84d91e3, top run 15, `signoff run --record` | open |
+| Flat timing, SS and FF, both modes | no violation, none across the level boundary | boundary: 0 slew or capacitance violations on 2,187 nets (run 13: 327); setup -24.2 ps on event inputs, hold -19.3 ps on scan_out[8] | 84d91e3, top run 15, `make flat-timing` | open (pending) |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
 | ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | scripts written; no final ECO slice | a696728, runs/qar_slice_eco.rst | open |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
