@@ -76,5 +76,14 @@ Removal after the route      routed with 0 markers after 31 passes (45 min),
                              did not show, so it moved to the last session
 ============================ ====================================================
 
-The next trial repairs against the global route of the new and changed nets
-instead of the placement estimate.
+The next trial, at commit a696728's scripts, repairs against the global
+route of the new and changed nets instead of the placement estimate. There
+the new cells read -39.0 ps of setup before repair and +14.7 ps after sizing
+and 19 flavor steps (17 of frozen cells). Hold at FF read -15.3 ps on a
+frozen address path (``s1_index[7]`` to a macro's ``waddr_in``) that the ECO
+does not touch, since the global route's estimate of the clock nets differs
+from their extraction (+13.1 ps in the frozen slice). The hold floor then
+took that figure. Its detailed route reached 30 markers by its 40th pass and
+stayed there; at the time of the last commit of this session it had not
+ended, so no extracted figure exists. With markers left the script stops,
+and make eco-slice fails.
