@@ -99,6 +99,15 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
 
 ## Open items and weaknesses
 
+- CI at commit e7b224e, in a fresh clone with an empty HOME and four
+  threads in place of eight, passed 15 of 16 steps. The four-state reset
+  check (`make check-xcheck`) failed: vvp stopped with a segmentation fault
+  (exit 139) before printing a verdict, on the synthesized netlists of this
+  commit, in CI and on the working machine alike. Its cause is not traced;
+  it passed at commit e5a1560.
+- The slice ECO's trial on the global route's parasitics hit its two-hour
+  limit in detailed routing with 30 markers, so no ECO slice exists.
+
 - Top shift hold at `scan_out[8]`, -1.7 ps at FF in run 15: chain 8 ends on
   `pos_out_data[76]`, which hangs on the early clock branch of the position
   flops, every cell of the path is already of the slowest flavor, and the
