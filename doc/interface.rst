@@ -135,6 +135,10 @@ Bits        Field     Meaning
 [111:83]    tag       quote tag, returned only in a LEG_NO_SLICE exception
 =========== ========= ========================================================
 
+With ``SLICES`` = 8 every slice index names a slice, so no LEG_NO_SLICE record
+is made and the tag is not read: synthesis removes its path, and the netlist
+has no connection to ``leg_data[111:83]``. The tag is read at 6 or 7 slices.
+
 The quoting engine must keep the limits of section 5.8 of the
 specification on each series. A version counts as registered once this port
 has taken it, and a leg must not be sent to the exchange before then. A

@@ -91,6 +91,20 @@ what   = "unread_input"
 names  = ["csr_addr[0]", "csr_addr[1]"]
 reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits select nothing"
 
+[[allow]]
+what   = "unread_input"
+names  = [
+  "leg_data[83]", "leg_data[84]", "leg_data[85]", "leg_data[86]",
+  "leg_data[87]", "leg_data[88]", "leg_data[89]", "leg_data[90]",
+  "leg_data[91]", "leg_data[92]", "leg_data[93]", "leg_data[94]",
+  "leg_data[95]", "leg_data[96]", "leg_data[97]", "leg_data[98]",
+  "leg_data[99]", "leg_data[100]", "leg_data[101]", "leg_data[102]",
+  "leg_data[103]", "leg_data[104]", "leg_data[105]", "leg_data[106]",
+  "leg_data[107]", "leg_data[108]", "leg_data[109]", "leg_data[110]",
+  "leg_data[111]",
+]
+reason = "the tag is returned only in a LEG_NO_SLICE record, which is made for a slice index of SLICES or more; with SLICES = 8 the three-bit index always names a slice, so no such record is made and synthesis removes the tag's path (Specification, section 7.1; Interface, section 4)"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]

@@ -456,13 +456,20 @@ module qar_case_driver #(
     return {9'd0, event_data[20:13], event_data[12:2], event_data[52:21], EXC_REJECT_LOST};
   endfunction
 
+  // The expected list is copied to a static queue before it is read:
+  // Icarus 13 crashes at elaboration (vvp segmentation fault in the size
+  // method's compile step) on the size of a queue argument of an automatic
+  // task, which made every bench that includes this driver unrunnable there.
+  logic [63:0] expected_copy [$];
+
   task automatic expect_records(logic [63:0] expected [$], string label);
+    expected_copy = expected;
     foreach (records[i]) $display("record %0d: %h", i, records[i]);
-    if (records.size() != expected.size())
-      fail($sformatf("%s: %0d exception records seen, expected %0d", label, records.size(), expected.size()));
-    foreach (expected[i])
-      if (records[i] != expected[i])
-        fail($sformatf("%s: record %0d is %h, expected %h", label, i, records[i], expected[i]));
+    if (records.size() != expected_copy.size())
+      fail($sformatf("%s: %0d exception records seen, expected %0d", label, records.size(), expected_copy.size()));
+    foreach (expected_copy[i])
+      if (records[i] != expected_copy[i])
+        fail($sformatf("%s: record %0d is %h, expected %h", label, i, records[i], expected_copy[i]));
   endtask
 
   task automatic expect_claimed(int position, string label);
