@@ -427,8 +427,91 @@ if {[catch {
   # allowed message is from an earlier form of it.
   set hop_endpoint {^Warning 1551: \S+ line \d+, 'g_slice\[\d+\]\.u_slice/scan_in\[\d+\]' is not a valid endpoint\.$}
   set ::clock_tree_built 1
-  quietly "read_sdc $sdc" [list $hop_endpoint] {read_sdc $sdc}
+
+  # The port budgets count from the mean clock arrival at the top's own
+  # registers: the top level is signed off with its slices as blocks, whose
+  # registers its reference leaves out, and chip integration receives the
+  # budgets in that form. Read flat as written, the same SDC would choose its
+  # reference among the slices' registers too, whose clock comes later (at
+  # SS 505.1 ps for all registers against 479.3 ps for the top's own, top
+  # run 15), and would time every port against a budget that is not the
+  # level's. The constraints are therefore read in two parts: up to the line
+  # that loads the budget helper, which defines the clocks, and after it,
+  # with each [at_mean_arrival CLOCK] replaced by the register of the top
+  # whose clock arrival, midway between early and late, lies nearest the
+  # mean over the top's registers. The slices' registers are still timed,
+  # against the same budgets.
+  set channel [open $sdc]
+  set sdc_text [read $channel]
+  close $channel
+  set helper_line "source /opt/signoff/sdc.tcl"
+  set at [string first "\n$helper_line\n" $sdc_text]
+  if {$at < 0 || [string first "\n$helper_line\n" $sdc_text [expr {$at + 1}]] >= 0} {
+    stop "$sdc does not load the budget helper exactly once as '$helper_line'"
+  }
+  set head_sdc $out/${session}_clocks.sdc
+  set tail_sdc $out/${session}_budgets.sdc
+  set channel [open $head_sdc w]
+  puts -nonewline $channel [string range $sdc_text 0 $at]
+  close $channel
+  set tail_text [string range $sdc_text [expr {$at + [string length $helper_line] + 2}] end]
+  quietly "read_sdc $head_sdc" [list $hop_endpoint] {read_sdc $head_sdc}
   set dropped [llength $::allowed_messages]
+  set_propagated_clock [all_clocks]
+  # Arrivals are searched on demand; both sides are asked for here
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  set references {}
+  foreach {call clock_name} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $tail_text] {
+    if {[dict exists $references $clock_name]} {
+      continue
+    }
+    if {[get_clocks -quiet $clock_name] eq ""} {
+      stop "$sdc asks for the mean arrival of $clock_name, which it does not define"
+    }
+    set mids {}
+    set pin_objects {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
+      set name [get_full_name $pin]
+      if {[string match {g_slice\[*} $name]} {
+        continue
+      }
+      set early [rising_insertion $pin $clock_name min]
+      set late [rising_insertion $pin $clock_name max]
+      if {$early in {none inverted} || $late in {none inverted}} {
+        continue
+      }
+      dict set mids $name [expr {($early + $late) / 2.0}]
+      dict set pin_objects $name $pin
+    }
+    if {[dict size $mids] == 0} {
+      stop "no register of the top takes $clock_name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $mids]] / double([dict size $mids])}]
+    set best ""
+    dict for {name mid} $mids {
+      if {$best eq "" || abs($mid - $mean) < abs([dict get $mids $best] - $mean)} {
+        set best $name
+      }
+    }
+    dict set references $clock_name [list $best $mean [dict size $mids]]
+    set ::flat_reference($clock_name) [dict get $pin_objects $best]
+    puts [format "budget reference of %s: %s at %.1f ps, mean of %d top registers %.1f ps" \
+      $clock_name $best [dict get $mids $best] [dict size $mids] $mean]
+  }
+  if {[dict size $references] == 0} {
+    stop "$sdc has no \[at_mean_arrival CLOCK\] after the helper"
+  }
+  dict for {clock_name reference} $references {
+    set tail_text [string map [list "\[at_mean_arrival $clock_name\]" \
+      "\[list -clock $clock_name -reference_pin \$::flat_reference($clock_name)\]"] $tail_text]
+  }
+  set channel [open $tail_sdc w]
+  puts -nonewline $channel $tail_text
+  close $channel
+  quietly "read_sdc $tail_sdc" [list $hop_endpoint] {read_sdc $tail_sdc}
+  incr dropped [llength $::allowed_messages]
 
   # The func exception passes -through the slices' scan_out and then their
   # scan_in pins. Flat, both are hierarchical pins on one net wherever no top
@@ -699,6 +782,11 @@ if {[catch {
   note $summary "top netlist" $top_netlist
   note $summary "top SPEF" $top_spef
   note $summary "constraints" $sdc
+  dict for {clock_name reference} $references {
+    lassign $reference pin_name mean count
+    note $summary "budget reference of $clock_name" \
+      [format "%s, mean of %d top registers %.1f ps" $pin_name $count $mean]
+  }
   note $summary "slice instances" [llength $instances]
   note $summary "unannotated drivers with loads" $unannotated
   note $summary "partially annotated drivers" $partial

@@ -9,7 +9,7 @@ set mode $::env(TOP_ECO_MODE)
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/eco_common.tcl
 
-eco_read_corner $::env(TOP_ECO_IN) FF $::env(TOP_ECO_SDC)
+eco_read_corner $::env(TOP_ECO_IN) FF $::env(TOP_ECO_SDC) spef_first
 
 set block [ord::get_db_block]
 set swaps [eco_read_swaps $reports/eco_swaps.txt]
@@ -82,6 +82,46 @@ foreach path $paths {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hold at output ports
+# ----------------------------------------------------------------------------
+
+# A scan chain that ends on a register of an early clock branch can miss its
+# output port's hold budget with every cell of the path already at the
+# slowest flavor: in top run 15, chain 8 ends on pos_out_data[76], whose
+# clock comes 52 ps at FF before the budget's reference, and sign-off read
+# -4.4 ps at scan_out[8]. The port's own buffer then becomes the hold buffer
+# of the same size (eco_port_hold_swap), which keeps the input wire and
+# moves the output via along its track, so that no other wire changes.
+set port_swaps {}
+set port_ends [find_timing_paths -path_delay min -to [all_outputs] \
+  -slack_max [expr {$hold_margin * 1e12}] -group_path_count 100 -endpoint_path_count 1]
+set port_pins [lmap path_end $port_ends {lindex [[$path_end path] pins] 0}]
+foreach port_pin $port_pins {
+  set endpoint [get_full_name $port_pin]
+  set unmet [lmap item $unmet {
+    if {[lindex $item 0] eq $endpoint} continue
+    set item
+  }]
+  set net [[ord::get_db_block] findNet $endpoint]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: no driver on $endpoint"
+  }
+  set before [[$driver getMaster] getName]
+  eco_port_hold_swap $driver
+  set slack [[lindex [find_timing_paths -path_delay min -to $port_pin] 0] slack]
+  lappend port_swaps "[$driver getName] $before [[$driver getMaster] getName] [format %.1f [expr {$slack * 1e12}]]"
+  if {$slack < $hold_margin} {
+    lappend unmet "$endpoint [format %.1f [expr {$slack * 1e12}]]"
+  }
+}
+
 # Swaps taken back in full leave the list
 dict for {name masters} $swaps {
   if {[lindex $masters 0] eq [lindex $masters 1]} {
@@ -96,6 +136,9 @@ puts $report [format "%-22s %.1f" hold_ff_before_ps [expr {$hold_before}]]
 puts $report [format "%-22s %.1f" hold_ff_after_ps [sta::worst_slack -min]]
 puts $report [format "%-22s %d" steps_back $reverted]
 puts $report [format "%-22s %d" swaps [dict size $swaps]]
+foreach item $port_swaps {
+  puts $report "port buffer swapped    $item"
+}
 foreach item $unmet {
   puts $report "hold unmet             $item"
 }
