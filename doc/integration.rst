@@ -17,8 +17,12 @@ design after the replace rule ECO), one folder a level in each, and writes
 a manifest of SHA-256 sums with the commit it was built from. The slice's
 views come from its routed database after its electrical stage (for the
 ECO, after the ECO's last session), the top's from its final database with
-the slices' views of the same variant. At this commit ``make handoff`` has
-not been run, since no ECO slice and no signed-off top exist yet.
+the slices' views of the same variant. ``make handoff-frozen`` was run on
+slice run 16 and top run 15b (commit 57d8812), both signed off; its
+manifest is runs/handoff_frozen_manifest.txt. The top's SPEF is the
+router's extraction, which the ECO stage's one via move (a port buffer of
+``scan_out[8]``) does not change in its pins. ``make handoff-eco`` has not
+been run, since no ECO slice exists.
 
 2. Views
 ========
@@ -51,10 +55,18 @@ estimate.
 3. Clock
 ========
 
-The view's ``clk`` pin carries the slice's own insertion as clock tree paths,
-146.5 to 193.0 ps at SS. The top hangs each slice on a branch of its tree
-whose arrival puts the slice's internal registers near the mean arrival of
-the top's registers, and does not rely on the tree builder's macro balance.
+The slice view's ``clk`` pin carries the slice's own insertion as clock tree
+paths, 146.5 to 193.0 ps at SS. The top hangs each slice on a branch of its
+tree whose arrival puts the slice's internal registers near the mean arrival
+of the top's registers, and does not rely on the tree builder's macro
+balance. In the top's sign-off on run 15b (commit 57d8812) the mean
+arrival of ``clk`` at the top's registers, midway between early and late,
+from which the port budgets count, is 446.3 ps at SS, 344.5 ps at TT and
+289.3 ps at FF, and no register on a port path is more than 26.7 ps from
+it; for ``cfg_clk`` it is 127.5 ps at SS and 71.5 ps at FF. Flat, at func SS, the top's 5,099 registers see 99.3 to 534.2 ps (mean
+479.3 ps, late arrival) and the slices' 11,224 registers 468.3 to 563.0 ps
+(runs/flat_timing_run15b.txt). The clock tree's slew at TT is at most
+34.3 ps.
 
 4. Power
 ========
@@ -66,6 +78,14 @@ spacing at which the slice's static IR drop was judged (0.51% at 54.0 mW).
 The feed points are in the sign-off configuration's power fragment, generated
 by ``make feed-points``.
 
+The top's static IR drop, with ideal supplies at its 1,368 VDD and 1,755 VSS
+feed points and each slice drawing the 54.37 mW of its own run, is 0.59%
+(4.13 mV) on VDD and 0.70% (4.92 mV) on VSS, against 2% for the two levels
+together (top sign-off, run 15b). The top's share is therefore 0.6 to
+0.7% and each slice's 0.51% (slice sign-off, run 16). The two were not
+analysed together; if their worst points fell on one cell, the sum would
+be 1.2%. The top's power at TT on the workload bench is 444.5 mW.
+
 5. Scan
 =======
 
@@ -76,29 +96,58 @@ chain lengths are in the flow's ``reports/scan_chains.rpt``. The scan ports
 carry nothing while ``scan_en`` is low, and ``scan_en`` is also the clock
 gates' test enable.
 
+The top has twelve chains. Chains 0 to 10 are on ``clk`` and pass through
+the slices' chains from slice to slice; chain 11 holds the ``cfg_clk`` flops
+alone. ``make check-scan-top`` shifts every chain of the final netlist.
+The port buffer of ``scan_out[8]`` is a hold buffer (HB2xp67), since chain 8
+ends on an early-clocked position flop (runs/qar_top_route.rst, section 15).
+
+Top ports and budgets
+---------------------
+
+Every budget counts from the mean clock arrival at the top's registers, in
+func mode (constraints/qar_top_func.sdc):
+
+========================================== ========= ============ ===========
+Ports                                      Clock     Input max    Output max
+========================================== ========= ============ ===========
+``ev_valid``, ``ev_data``                  clk       722 ps
+``pos_valid``, ``pos_data``                clk                    722 ps from
+                                                                  the clock pin
+``leg_valid``, ``leg_data``; ``leg_ready`` clk       555 ps       555 ps
+``exc_ready``; ``exc_valid``, ``exc_data`` clk       444 ps       444 ps
+``csr_*``                                  cfg_clk   4,000 ps     4,000 ps
+``scan_in``, ``scan_out``                  clk and   333 ps       333 ps
+                                           cfg_clk
+========================================== ========= ============ ===========
+
+Every minimum delay is 0. With eight slices the registration's tag
+(``leg_data[111:83]``) is not read (Interface, section 4).
+
 6. Slice Pins and Budgets
 =========================
 
 The slice's port budgets by interface group, func mode, from the slice's
-sign-off configuration (its common part):
+sign-off configuration (its common part), beside the budgets that ``make
+slice-budgets`` derives from top run 15 at all eight placements, with the
+slice-side delay from its timing views (runs/slice_budgets_run15.txt):
 
-================ ============================== =================================
-Group            Budget                         Derivation
-================ ============================== =================================
-``op_*``         inputs 0 to 667 ps             kept from the first cut; to be
-                                                measured again on top run 15
-``res_*``        outputs -32 to 517 ps          top run 13 at all eight
-                                                placements (make slice-budgets)
-``rst_n``        input -23 to 443 ps            top run 13, as for ``res_*``
-``scan_*``       0 to 333 ps in func; shift     the lockup latch at each chain
-                 0 to 6.0 ns in, 4.0 ns out     end opens at the falling edge
-================ ============================== =================================
+================ ====================== =========== =============================
+Group            Budget in the slice    Derived on  Margin left (top, slice)
+                                        run 15
+================ ====================== =========== =============================
+``op_*``         inputs 0 to 667 ps     700 ps      52 ps, 51 ps
+``res_*``        outputs -32 to 517 ps  514 ps      356 ps, 357 ps
+``rst_n``        input -23 to 443 ps    354 ps      230 ps, 230 ps
+``scan_*``       0 to 333 ps in func;   kept        the lockup latch at each
+                 shift 0 to 6.0 ns in,              chain end opens at the
+                 4.0 ns out                         falling edge
+================ ====================== =========== =============================
 
-``make slice-budgets`` writes the pin table (every pin by edge, offset and
-layer, grouped by interface) and the flat slack of each group at each of the
-eight placements into ``build/slice_budgets``. Its run on top run 15 is the
-source of these figures once committed under runs/; at this commit it has
-not been committed, so the table is not reproduced here.
+The slice was built with the first column; moving to the derived figures
+rebuilds both levels, which has not been done. The pin table (every slice
+pin by edge, offset and layer, grouped by interface) and each group's flat
+slack at each of the eight placements are runs/slice_pins_run15.txt.
 
 7. Estimates
 ============

@@ -13,8 +13,8 @@ Quote Acknowledgment Reconciler: Runs
 Every flow run that decided something is listed below, failed ones too.
 Timing is at SS with ideal clocks and placement parasitics, except for the
 routed slice, whose setup (SS) and hold (FF) come from the flow's own
-extraction after its clock tree, and whose DRC count is the router's. No run
-has been through the kit's DRC deck. The records are in Quote Acknowledgment Reconciler: Slice
+extraction after its clock tree, and whose DRC count is the router's. The
+DRC column of a sign-off row is the sign-off command's DRC deck's. The records are in Quote Acknowledgment Reconciler: Slice
 Placement Run Record, Slice Clock Tree and Route Record, and Top Placement
 Run Record.
 
@@ -75,6 +75,8 @@ top   15       2b90b60  clock tree   +2.4 (SS)       0        +12.9     n/a     
 top   15       2b90b60  GRT repair   +30.0           n/a      -13.0     0                 n/a n/a
 top   15       2b90b60  routed       -4.8            -14.3    +2.2      0                 8   n/a
 top   15       84d91e3  ECO          +12.9           0        -1.7      n/a               0   n/a
+top   15b      57d8812  ECO          +12.9           0        +2.2      n/a               0   n/a
+top   15b      57d8812  sign-off     +4.6            0        +2.2      n/a               0   4,648
 ===== ======== ======== ============ =============== ======== ========= ================= === ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
@@ -95,4 +97,7 @@ router.
 Top run 14c's router result was lost with its machine. Top run 15's clock
 tree row gives setup with SS alone; its ECO row's hold is the shift mode's at
 FF (func +2.2 ps), and its DRC column counts the markers that the ECO stage
-left, the two it cleared included (runs/qar_top_route.rst, section 14).
+left, the two it cleared included (runs/qar_top_route.rst, section 14). Run
+15b is run 15's route taken again through the ECO stage with the port
+buffer step and the hold sessions' new reading order (section 15 there); its
+sign-off DRC column is the kit deck's.

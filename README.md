@@ -17,47 +17,57 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-The design is not signed off at this commit, and release 1.0 is not made.
-The frozen slice passes sign-off; the frozen top is routed on it but its
-sign-off run is not complete in this record; the ECO of the replace rule has
-its scripts but no final slice yet. `make signoff` has not been run from an
+The frozen design is signed off at both levels; the ECO of the replace rule
+is not, and release 1.0 is not made. `make signoff` has not been run from an
 empty build folder at one commit.
 
+Closed:
+
+- Slice run 16 (commit 2b90b60) gives SIGNOFF PASS with 28 checks, its
+  figures recorded in runs/signoff.csv (commit fbb995d).
+- Top run 15b (run 15's route at commit 2b90b60, ECO stage of commit
+  57d8812) gives SIGNOFF PASS with 30 checks, drc, lvs and the record
+  comparison among them (runs/qar_top_signoff_run15b.txt). The last hold miss,
+  -4.4 ps at `scan_out[8]`, is closed by a scripted ECO step on the routed
+  database that swaps the port's buffer for a hold buffer of the same size
+  and moves one via (runs/qar_top_route.rst, section 15).
+- Flat timing of both levels passes at SS and FF in both modes, with no slew
+  or capacitance violation on the 2,187 nets across the level boundary
+  (runs/flat_timing_run15b.txt). Its budgets count from the top's own
+  registers, as the top's sign-off does.
+- `make handoff-frozen` builds the frozen design's hand-off views of both
+  levels (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+  SDC of each mode); doc/integration.rst gives what chip integration needs.
+- CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commit
+  57d8812 (run at four threads in place of the committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
-  eight review cases). Design review, section 4.
-- Slice run 16 (commit 2b90b60, from an empty build folder on this machine)
-  repeats run 15 and gives SIGNOFF PASS with 28 checks; its figures are in
-  runs/signoff.csv (commit fbb995d).
-- Top run 15 (commit 2b90b60's RTL and constraints, flow of commit 84d91e3)
-  routed with 8 router markers, all cleared by its ECO stage
-  (runs/qar_top_route.rst, section 14). Its sign-off run gives SIGNOFF FAIL
-  with 27 checks passed: hold at `scan_out[8]` misses by 4.4 ps at FF, and
-  the registration's tag bits are unread in the final netlist. Both are in
-  signoff/pending with their causes; the hold miss needs a metal ECO with a
-  hold cell, which was not made.
+  eight review cases); design review, section 4.
+- F2: `make signoff` compares with runs/signoff.csv, and `make record`
+  renews it; the top's record check compared and passed, 17 of 17.
+- F3: the slice's timing views carry the pin limits of the cells behind its
+  pins, and flat timing fails on any violation across the level boundary.
+- F4: the top's router peaked at 23.7 GB at twelve threads in run 15; the
+  stage needs 40 GB free to start and stops itself at a floor.
+- The four-state reset check runs again: Icarus 13 crashed on the size of a
+  queue argument of an automatic task in the case driver (commit f4b1cb9).
+
+Open:
+
+- The ECO of the replace rule: its specification (section 5.10), interface
+  (section 9), review (design review, section 5), RTL, model and test
+  patches are under eco/, and `make eco-slice` places 379 new cells on the
+  frozen routed slice with 269 frozen cells removed, but no trial has given
+  a routed ECO slice (runs/qar_slice_eco.rst). The detailed router takes
+  every net again, and the last trial ended at 30 markers after its
+  two-hour limit. `qar_slice-eco`, `qar_top-eco`, the ECO's flat timing and
+  `make handoff-eco` have not been run; signoff/pending lists this.
 - F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
-  700 ps for the operations, 514 ps for the results and 354 ps for the reset,
-  each with equal top and slice margins; the slice still carries 667, 517
-  and 443 ps, since changing them rebuilds both levels. The pin table with
-  each group's flat slack at all eight placements is
-  runs/slice_pins_run15.txt.
-- F3 is fixed at its cause: the slice's timing views carry the pin limits of
-  the cells behind each pin, so the top's repair sees the slew at every slice
-  input (412 nets buffered). Flat timing fails on any slew or capacitance
-  violation on a net that crosses the level boundary.
-- F4: the top's router peaked at 23.7 GB at twelve threads in run 15 (13.4
-  GB left on the machine); the stage needs 40 GB free to start and stops
-  itself at a floor.
-- The replace rule is in the specification (section 5.10), the interface
-  (section 9) and the design review (section 5). Its RTL, model and test
-  patches are under eco/. The physical ECO (`make eco-slice`) builds 379 new
-  cells from the patched RTL's cones on the frozen routed slice, with 269
-  frozen cells removed and every other cell locked; its trials are in
-  runs/qar_slice_eco.rst. The trial on the global route's parasitics was
-  still in detailed routing at this commit, and no ECO slice has been signed
-  off. `qar_slice-eco`, `qar_top-eco`, the top's hand-off views and `make
-  handoff` are written but not yet run.
+  700 ps for the operations, 514 ps for the results and 354 ps for the
+  reset; the slice still carries 667, 517 and 443 ps, since changing them
+  rebuilds both levels. The pin table, with each group's flat slack at all
+  eight placements, is runs/slice_pins_run15.txt.
+- Release 1.0 and `make signoff` from an empty build folder.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -74,17 +84,21 @@ Each figure names the commit and the run that produced it.
 | Events and registrations per cycle, sustained | 1.0 each | 1.0 each | fbb995d, slice sign-off run 16 (bench figures) | met |
 | Latency, event pin to update pin | at most 12 cycles | 10 cycles | e5a1560, `make check-latency` | met |
 | Record model | every model passes at its stated size | record 614,725 states, VERSIONS=4 passes | 0c63329, `make model` | met |
-| Directed record cases | pass | 10 of 10 | 2b90b60, `make test-records` | met |
-| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | 2b90b60, `signoff run --only lock,design,bench,coverage,mutants` | met |
+| Directed record cases | pass | 10 of 10 | f4b1cb9, `make test-records` | met |
+| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | 57d8812, top sign-off run 15b | met |
 | Slice setup at SS, hold at FF, extracted | no violation | +47.5 ps, +13.1 ps | 2b90b60, slice run 16 | met |
 | Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | 2b90b60, slice run 16 | met |
 | Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | 2b90b60, slice run 16 | met |
 | Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fbb995d, slice run 16 (`--record`) | met |
-| Top setup at SS, hold at FF | no violation | sign-off: setup +4.6 ps at SS; hold -4.4 ps at scan_out[8] at FF in both modes | 84d91e3, top run 15, sign-off run | open (pending) |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed (drc, lvs, ir, electrical, routing, levels among them), slack and structure failed, both in signoff/pending | 84d91e3, top run 15, `signoff run --record` | open |
-| Flat timing, SS and FF, both modes | no violation, none across the level boundary | boundary: 0 slew or capacitance violations on 2,187 nets (run 13: 327); setup -24.2 ps on event inputs, hold -19.3 ps on scan_out[8] | 84d91e3, top run 15, `make flat-timing` | open (pending) |
+| Top outline | at most 106,720 um2 | 106,720 um2 | 57d8812, top sign-off run 15b | met |
+| Top setup at SS, hold at FF | no violation | +4.6 ps, +2.2 ps | 57d8812, top sign-off run 15b | met |
+| Top power | | 444.5 mW (each slice at 54.37 mW of its own run) | 57d8812, top sign-off run 15b | figure |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
+| Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | scripts written; no final ECO slice | a696728, runs/qar_slice_eco.rst | open |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice | a696728, runs/qar_slice_eco.rst | open (pending) |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 57d8812, `.ci/run` | met |
+| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
 | Release 1.0 | `signoff run --release` on every configuration | not run | | open |
 
@@ -97,28 +111,16 @@ it. The locked limits therefore plan the slice at its measured size, with a
 ceiling of 18,500 cells, twice the 9,220 of the freeze. The top's own logic
 is 26,357 cells after placement in run 15 (estimate 17,000).
 
-## Open items and weaknesses
+## Weaknesses
 
-- CI at commit e7b224e, in a fresh clone with an empty HOME and four
-  threads in place of eight, passed 15 of 16 steps. The four-state reset
-  check (`make check-xcheck`) failed: vvp stopped with a segmentation fault
-  (exit 139) before printing a verdict, on the synthesized netlists of this
-  commit, in CI and on the working machine alike. Its cause is not traced;
-  it passed at commit e5a1560.
-- The slice ECO's trial on the global route's parasitics hit its two-hour
-  limit in detailed routing with 30 markers, so no ECO slice exists.
-
-- Top shift hold at `scan_out[8]`, -1.7 ps at FF in run 15: chain 8 ends on
-  `pos_out_data[76]`, which hangs on the early clock branch of the position
-  flops, every cell of the path is already of the slowest flavor, and the
-  fix (a hold cell) needs a new route.
-- The slice ECO repairs timing on the placement or global-route estimate and
-  then routes the whole slice again: in the trial on the placement estimate
-  extraction read 68 ps worse than the estimate (-49.3 ps at SS). Its
-  detailed route takes 45 minutes and more at three threads.
-- The slice's port budgets for the operations keep 667 ps and are to be
-  measured again on top run 15 (`make slice-budgets`), and the integration
-  notes' pin table with them.
+- The slice ECO repairs timing on an estimate and then routes the whole
+  slice again: in the trial on the placement estimate, extraction read
+  68 ps worse than the estimate (-49.3 ps at SS). A trial on the top's
+  routed database showed that clearing the route guides of unchanged nets
+  still leaves the router's first pass running over the whole die.
+- The top's hold margin is small: +2.2 ps at FF at sign-off, and the
+  `scan_out[8]` fix rests on one hand-placed via move, which the sign-off
+  DRC and LVS runs passed.
 - No counter of LOST updates exists, so a dropped REJECT_LOST record shows
   only in EXC_DROPS (design review, R3-8).
 - OpenSTA drops the ASAP7 clock gate's clock arc when SE is held at 1, so
@@ -126,6 +128,8 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
   `fakeregfile_128x64` rests on its typical view and is an estimate.
 - Icarus 13 refuses parts of the RTL, so the four-state reset check runs on
   the synthesized netlists.
+- Flat timing has no bad-input case of its own in `make check-bad-inputs`;
+  its stops were seen on real inputs (runs/qar_top_route.rst, section 15.4).
 - The ECO scripts repeat the slice flow's corner loading and reports, since
   the frozen stages' scripts are inputs of the frozen database and were not
   changed.
