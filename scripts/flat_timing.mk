@@ -67,3 +67,28 @@ $(FLAT_REPORTS): $(FLAT_OUT)/%.rpt: $(FLAT_OUT)/hash/inputs
 flat-timing: $(FLAT_REPORTS)
 	FLAT_TABLE=1 FLAT_OUT=$(FLAT_OUT) FLAT_SESSIONS="$(FLAT_SESSIONS)" \
 	  sta -no_init -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+
+# The func constraints without the line that loads the budget helper: the
+# session must stop before it times anything, since it could not give the
+# budgets their reference. Run on the routed databases, so in make signoff
+# and not in CI.
+FLAT_BAD_OUT ?= $(BUILD)/flat_timing_bad
+
+.PHONY: check-flat-bad
+check-flat-bad:
+	rm -rf $(FLAT_BAD_OUT)
+	mkdir -p $(FLAT_BAD_OUT)/constraints
+	cp $(FLAT_CONSTRAINTS)/qar_top_func.sdc $(FLAT_CONSTRAINTS)/qar_top_shift.sdc $(FLAT_BAD_OUT)/constraints/
+	sed -i '\#^source /opt/signoff/sdc.tcl$$#d' $(FLAT_BAD_OUT)/constraints/qar_top_func.sdc
+	@if grep -q '^source /opt/signoff/sdc.tcl$$' $(FLAT_BAD_OUT)/constraints/qar_top_func.sdc \
+	   || cmp -s $(FLAT_CONSTRAINTS)/qar_top_func.sdc $(FLAT_BAD_OUT)/constraints/qar_top_func.sdc; then \
+	  echo "check-flat-bad: the helper line was not removed"; exit 1; fi
+	$(FLAT_ENV) FLAT_OUT=$(FLAT_BAD_OUT) FLAT_CONSTRAINTS=$(FLAT_BAD_OUT)/constraints \
+	  FLAT_MODE=func FLAT_CORNER=FF \
+	  tests/cases/expect.sh flat_no_helper $(FLAT_BAD_OUT)/flat_no_helper.log fail \
+	  "does not load the budget helper exactly once" -- \
+	  timeout $(FLAT_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl

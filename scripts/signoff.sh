@@ -69,7 +69,7 @@ finals="CHECK_SLICE_DB=build/qar_slice/final.odb CHECK_TOP_DB=build/qar_top/fina
 step floorplan      make check-floorplan-slice check-floorplan-top $finals
 step vt_share       make check-vt-slice check-vt-top $finals
 step feed_points    make feed-points
-step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad
+step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad
 step record_cases   make test-records
 step eco_cases      make eco-tests eco-tests-frozen
 step handoff        make handoff THREADS="$threads"

@@ -128,8 +128,9 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
   `fakeregfile_128x64` rests on its typical view and is an estimate.
 - Icarus 13 refuses parts of the RTL, so the four-state reset check runs on
   the synthesized netlists.
-- Flat timing has no bad-input case of its own in `make check-bad-inputs`;
-  its stops were seen on real inputs (runs/qar_top_route.rst, section 15.4).
+- Flat timing's bad-input case (`make check-flat-bad`, constraints without
+  the budget helper) needs the routed databases, so it runs in `make
+  signoff` and not in CI.
 - The ECO scripts repeat the slice flow's corner loading and reports, since
   the frozen stages' scripts are inputs of the frozen database and were not
   changed.
