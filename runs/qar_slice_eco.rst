@@ -84,6 +84,29 @@ frozen address path (``s1_index[7]`` to a macro's ``waddr_in``) that the ECO
 does not touch, since the global route's estimate of the clock nets differs
 from their extraction (+13.1 ps in the frozen slice). The hold floor then
 took that figure. Its detailed route reached 30 markers by its 40th pass and
-stayed there; at the time of the last commit of this session it had not
-ended, so no extracted figure exists. With markers left the script stops,
-and make eco-slice fails.
+stayed there until the trial's two-hour limit ended it, so no extracted
+figure exists. With markers left the script stops, and make eco-slice
+fails.
+
+Trial 4 (the scripts of the commit that records it, six threads) looked
+at why the router took so long: its track assignment had taken about 100,000 wires,
+the whole slice, since the incremental global route leaves a guide on
+every net and the router routes every net with a guide. The script now
+clears the guides of every routed net that the ECO did not touch, and
+track assignment took 11,581 wires. The router's passes still walk the
+whole slice (about three and a half minutes each) and read::
+
+  5829 1671 1478 1165 919 835 756 678 664 648 620 562 554 552 538
+
+most of them M2 shorts and end-of-line keep-outs. A probe on the top's
+routed database, with every guide but three nets' cleared, showed the same:
+its first pass ran over the whole die, at 8.3 GB where the top's full route
+had used 10.2 GB at the same point, and was stopped. Trial 4 was stopped
+after its fifteenth pass (about 55 minutes of routing) at 538 markers, since it would not have ended in the
+session; like trial 3, it leaves no routed ECO slice. The next step is a
+route in which the new nets alone are taken and the frozen wires stay as
+they are. The first pass's time and memory were those of a full pass, which
+suggests that it works every window of the slice again; this was not
+traced in the router. The ECO then needs either a way to hold the frozen
+wires fixed or a placement of the new cells that leaves their pins
+reachable on free tracks.

@@ -601,6 +601,20 @@ foreach net $empty_nets {
   }
 }
 
+# Nets that the ECO did not touch keep their frozen wires. The router takes
+# every net that has a route guide, and the incremental global route leaves
+# guides on all of them, so the guides of untouched routed nets are cleared
+# and the router routes the touched and new nets alone.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $net clearGuides
+  incr cleared
+}
+dict set summary guides_cleared $cleared
+
 global_connect
 tee -variable route_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1]

@@ -58,9 +58,9 @@ Open:
   (section 9), review (design review, section 5), RTL, model and test
   patches are under eco/, and `make eco-slice` places 379 new cells on the
   frozen routed slice with 269 frozen cells removed, but no trial has given
-  a routed ECO slice (runs/qar_slice_eco.rst). The detailed router takes
-  every net again, and the last trial ended at 30 markers after its
-  two-hour limit. `qar_slice-eco`, `qar_top-eco`, the ECO's flat timing and
+  a routed ECO slice (runs/qar_slice_eco.rst). Trial 3 ended at 30
+  markers after its two-hour limit; trial 4, with only the touched nets
+  guided, was stopped at 538 markers after 15 passes. `qar_slice-eco`, `qar_top-eco`, the ECO's flat timing and
   `make handoff-eco` have not been run; signoff/pending lists this.
 - F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
   700 ps for the operations, 514 ps for the results and 354 ps for the
@@ -158,6 +158,7 @@ top's router is pinned at twelve and needs 40 GB of free memory to start.
 | `make signoff` | every level to GDS, the sign-off command on both levels (the record check compares with runs/signoff.csv), and every own check |
 | `make record` | renews runs/signoff.csv from a sign-off run of each level, after a change that moves the figures |
 | `make flat-timing` | flat timing of both levels in sta, SS and FF, both modes, judging slew and capacitance on every net across the level boundary |
+| `make check-flat-bad` | flat timing's bad-input case, on the routed databases |
 | `make slice-budgets` | the slice's port budgets and pin table measured on the routed top |
 | `make model` | the Murphi models of the record rules and the slice pipeline |
 | `make test-records` | the directed record cases (C6, C7 and the review cases) |
