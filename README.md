@@ -38,8 +38,8 @@ Closed:
 - `make handoff-frozen` builds the frozen design's hand-off views of both
   levels (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
   SDC of each mode); doc/integration.rst gives what chip integration needs.
-- CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commit
-  57d8812 (run at four threads in place of the committed eight).
+- CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
+  57d8812 and 9610956 (run at four threads in place of the committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
   eight review cases); design review, section 4.
@@ -97,7 +97,7 @@ Each figure names the commit and the run that produced it.
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
 | ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice | a696728, runs/qar_slice_eco.rst | open (pending) |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 57d8812, `.ci/run` | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
 | Release 1.0 | `signoff run --release` on every configuration | not run | | open |
