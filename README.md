@@ -23,8 +23,10 @@ empty build folder at one commit.
 
 Closed:
 
-- Slice run 16 (commit 2b90b60) gives SIGNOFF PASS with 28 checks, its
-  figures recorded in runs/signoff.csv (commit fbb995d).
+- Slice run 16 (commit 2b90b60) gives SIGNOFF PASS, its figures recorded
+  in runs/signoff.csv (commit fbb995d); run again at commit c805966 with
+  the record check comparing, it passes 29 checks, record 16 of 16
+  (runs/qar_slice_signoff_run16.txt).
 - Top run 15b (run 15's route at commit 2b90b60, ECO stage of commit
   57d8812) gives SIGNOFF PASS with 30 checks, drc, lvs and the record
   comparison among them (runs/qar_top_signoff_run15b.txt). The last hold miss,
@@ -44,7 +46,8 @@ Closed:
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
   eight review cases); design review, section 4.
 - F2: `make signoff` compares with runs/signoff.csv, and `make record`
-  renews it; the top's record check compared and passed, 17 of 17.
+  renews it; the record check compared and passed at both levels (slice 16
+  of 16, top 17 of 17).
 - F3: the slice's timing views carry the pin limits of the cells behind its
   pins, and flat timing fails on any violation across the level boundary.
 - F4: the top's router peaked at 23.7 GB at twelve threads in run 15; the
@@ -89,7 +92,7 @@ Each figure names the commit and the run that produced it.
 | Slice setup at SS, hold at FF, extracted | no violation | +47.5 ps, +13.1 ps | 2b90b60, slice run 16 | met |
 | Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | 2b90b60, slice run 16 | met |
 | Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | 2b90b60, slice run 16 | met |
-| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fbb995d, slice run 16 (`--record`) | met |
+| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared 16 of 16 | c805966, slice run 16, `signoff run` | met |
 | Top outline | at most 106,720 um2 | 106,720 um2 | 57d8812, top sign-off run 15b | met |
 | Top setup at SS, hold at FF | no violation | +4.6 ps, +2.2 ps | 57d8812, top sign-off run 15b | met |
 | Top power | | 444.5 mW (each slice at 54.37 mW of its own run) | 57d8812, top sign-off run 15b | figure |
