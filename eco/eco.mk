@@ -185,9 +185,17 @@ ECO_PLACE_MARGIN_PS ?= 25
 ECO_ROUTE_MARGIN_PS ?= 15
 ECO_HOLD_FLOOR_PS   ?= 8
 
+# Frozen nets with wire within this distance of a new cell are routed
+# again; with ECO_FREE_ALL = 1, every net is (the fallback of a full route
+# along the frozen wires)
+ECO_FREE_HALO_UM ?= 2.0
+ECO_FREE_ALL     ?= 0
+ECO_PARAMS = place_margin=$(ECO_PLACE_MARGIN_PS) route_margin=$(ECO_ROUTE_MARGIN_PS) \
+             hold_floor=$(ECO_HOLD_FLOOR_PS) free_halo=$(ECO_FREE_HALO_UM) free_all=$(ECO_FREE_ALL)
+
 ECO_SLICE_ENV = ECO_FROZEN_DB=$(abspath $(ECO_FROZEN))/final.odb ECO_BUILD=$(abspath $(ECO_SLICE)) \
                 ECO_CONE=$(abspath $(ECO_SLICE))/cone.json SLICE_SDC=$(ECO_SLICE_SDC) \
-                ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
+                ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_FREE_HALO_UM=$(ECO_FREE_HALO_UM) ECO_FREE_ALL=$(ECO_FREE_ALL) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
 
 define eco_openroad
 	@mkdir -p $(ECO_SLICE)/logs
@@ -211,13 +219,28 @@ $(ECO_SLICE)/cone.json: $(ECO_SLICE)/hash/cone
 	  --out $@.tmp | tee $(ECO_SLICE)/cone.log
 	mv $@.tmp $@
 
-$(ECO_SLICE)/hash/eco_route: $(ECO_SLICE)/cone.json FORCE
-	@flow/update_hash.sh $@ $< $(ECO_FROZEN)/final.odb $(ECO_SLICE_SDC) eco/scripts/slice_eco.tcl \
-	  eco/scripts/eco_swaps.tcl flow/top/eco_common.tcl flow/common/read_asap7.tcl \
-	  flow/common/report_timing.tcl eco/eco.mk
+# The parameters as a file, rewritten when they change, so that a stage
+# that reads them is redone
+$(ECO_SLICE)/params.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(ECO_PARAMS)" | cmp -s - $@ || echo "$(ECO_PARAMS)" > $@
+
+$(ECO_SLICE)/hash/eco_place: $(ECO_SLICE)/cone.json $(ECO_SLICE)/params.txt FORCE
+	@flow/update_hash.sh $@ $< $(ECO_SLICE)/params.txt $(ECO_FROZEN)/final.odb $(ECO_SLICE_SDC) eco/scripts/slice_eco.tcl \
+	  eco/scripts/eco_swaps.tcl eco/scripts/wire_shapes.tcl flow/top/eco_common.tcl \
+	  flow/common/read_asap7.tcl flow/common/report_timing.tcl eco/eco.mk
+
+$(ECO_SLICE)/eco_place.odb: $(ECO_SLICE)/hash/eco_place
+	$(call eco_openroad,eco/scripts/slice_eco.tcl,eco_place,ECO_SETUP_MARGIN_PS=$(ECO_PLACE_MARGIN_PS))
+
+# The detailed route holds every frozen wire and routes the nets that the
+# placement step left without wire
+$(ECO_SLICE)/hash/eco_route: $(ECO_SLICE)/eco_place.odb FORCE
+	@flow/update_hash.sh $@ $< $(ECO_SLICE)/params.txt $(ECO_SLICE)/eco_place.def $(ECO_SLICE)/eco_place.guide \
+	  eco/scripts/slice_eco_route.tcl eco/scripts/wire_shapes.tcl flow/common/read_asap7.tcl
 
 $(ECO_SLICE)/eco_route.odb: $(ECO_SLICE)/hash/eco_route
-	$(call eco_openroad,eco/scripts/slice_eco.tcl,eco_route,ECO_SETUP_MARGIN_PS=$(ECO_PLACE_MARGIN_PS))
+	$(call eco_openroad,eco/scripts/slice_eco_route.tcl,eco_route)
 
 $(ECO_SLICE)/hash/eco: $(ECO_SLICE)/eco_route.odb FORCE
 	@flow/update_hash.sh $@ $< eco/scripts/slice_eco_swaps.tcl \
@@ -252,10 +275,10 @@ $(ECO_SLICE)/views/ROUTED: $(ECO_SLICE)/hash/views
 # is committed; the ECO's build fails if the ECO removes other cells than
 # it lists, and make eco-frozen-table writes it anew.
 .PHONY: eco-frozen-table eco-frozen-check
-eco-frozen-table: $(ECO_SLICE)/eco_route.odb
+eco-frozen-table: $(ECO_SLICE)/eco_place.odb
 	python3 eco/scripts/frozen_table.py $(ECO_SLICE)/reports/eco_removed.txt signoff/qar_slice-eco.frozen.toml
 
-eco-frozen-check: $(ECO_SLICE)/eco_route.odb
+eco-frozen-check: $(ECO_SLICE)/eco_place.odb
 	python3 eco/scripts/frozen_table.py $(ECO_SLICE)/reports/eco_removed.txt signoff/qar_slice-eco.frozen.toml --check
 
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/ROUTED eco-frozen-check

@@ -46,3 +46,12 @@ $(eval $(call handoff_rule,eco,$(BUILD)/qar_slice_eco,$(BUILD)/qar_top_eco/final
 handoff-frozen: $(HANDOFF)/frozen/MANIFEST
 handoff-eco: $(HANDOFF)/eco/MANIFEST
 handoff: handoff-frozen handoff-eco
+
+# Routed layout picture of the ECO slice, signal wires by layer
+$(BUILD)/qar_slice_eco/final.png: $(BUILD)/qar_slice_eco/final.odb flow/common/layout_picture.py
+	klayout -b -r flow/common/layout_picture.py -rd def=$(BUILD)/qar_slice_eco/final.def \
+	  -rd lefs="$(SLICE_LEFS)" -rd picture=$@ -rd width=1000 -rd routed=1 \
+	  > $(BUILD)/qar_slice_eco/logs/picture.log 2>&1
+
+.PHONY: eco-picture
+eco-picture: $(BUILD)/qar_slice_eco/final.png

@@ -32,10 +32,23 @@ frozen synthesis's 10,544). Its steps are scripts in eco/scripts, run by
    to and legalizes them with every frozen cell locked, repairs setup by
    sizing the new cells, then steps cells on the paths still under the
    margin to a faster threshold voltage flavor (same footprint and place),
-   taking back any step that drops hold at FF under its floor, and routes.
-3. ``slice_eco_swaps.tcl`` extracts the routed database and makes the same
+   taking back any step that drops hold at FF under its floor. It takes the
+   wires off the new and changed nets and off every frozen net with wire on
+   M1 to M4 within ``ECO_FREE_HALO_UM`` (2 um; 1 um in trial 6) of a new
+   cell, routes those nets globally, and writes the database, its DEF and
+   the route guides.
+3. ``slice_eco_route.tcl`` reads that DEF in a session of its own, holds
+   the wire of every other net as fixed special wiring of the same shapes
+   (decoded by ``wire_shapes.tcl``, whose segments and vias equal the
+   database's own path shapes on all 12,659 routed nets of the frozen
+   slice), and routes only the nets without wire, along the placement
+   step's guides. Each held net then gets its frozen wire back unchanged.
+   With ``ECO_FREE_ALL=1`` it holds nothing and routes every net again,
+   each frozen net guided along its own wire: the fallback when the held
+   route does not converge.
+4. ``slice_eco_swaps.tcl`` extracts the routed database and makes the same
    flavor steps against the extracted parasitics.
-4. The slice's own fill stage, GDS stream and timing views follow in the
+5. The slice's own fill stage, GDS stream and timing views follow in the
    ECO's folder, ``build/qar_slice_eco``.
 
 2. Trials
@@ -110,3 +123,48 @@ suggests that it works every window of the slice again; this was not
 traced in the router. The ECO then needs either a way to hold the frozen
 wires fixed or a placement of the new cells that leaves their pins
 reachable on free tracks.
+
+3. Routes with the frozen wires held
+====================================
+
+From trial 5 on, the detailed route runs in a session of its own
+(``slice_eco_route.tcl``, section 1, step 3), in which every net that keeps
+its frozen wire is fixed special wiring of the same shapes. A probe on the
+frozen slice, with the wires of 31 nets spread over the slice taken off and
+every other net held, routed them in four passes to 0 markers, in 128 s
+with the conversion (3 s). Trials 5 to 7 ran with eight or twelve threads,
+on the placement and repair of trial 4, whose figures they share: setup
+-39.0 ps at SS before repair and +14.7 ps after it, on the global route's
+estimate.
+
+======= =========================================================== ===============================================
+Trial   Nets routed                                                 Outcome
+======= =========================================================== ===============================================
+5       1,454: the 1,138 new and changed nets, and 316 frozen nets  5308 2433 2355 1346 1151 1089 markers in six
+        with wire on M1 or M2 over a new cell                       passes; stopped. After three passes, 1,050 of
+                                                                    the 2,355 markers lay in one 10 um square
+                                                                    (x 60 to 70, y 40 to 50 um), in the logic
+                                                                    above the macros of bank 0 lane 2 and bank 1
+                                                                    lane 1, where 94 new cells stand; no marker
+                                                                    was between two held wires
+6       2,976: as trial 5, and every frozen net with wire on M1 to  5591 2505 2418 888 651 305 303 303 279 in nine
+        M4 within 1 um of a new cell (1,838)                        passes; the markers stood still from the sixth
+                                                                    pass, 245 of the 279 in the same square.
+                                                                    Stopped
+7       as trial 6, then in rounds in the same session: after six  round 0 left 303 markers and freed 773 held
+        passes the held nets in a marker or with wire on M1 to M4   nets; the router's second call stopped on
+        within 2 um of one are freed and routed by a second call of DRT-0218 (a guide not joined to its pins), on
+        the router                                                  the read data nets of bank 1 lane 3's macro,
+                                                                    with guides from a new global route and with
+                                                                    the placement step's guides; guided along
+                                                                    their own frozen wires, on 187 nets; with one
+                                                                    global routing cell more on each side, on 64
+8       probe on the frozen slice: a first route of 31 nets, then   the second call stopped on DRT-0218 on all six,
+        six of trial 7's failing nets freed, with guides that cover though their guides covered their pins. The
+        their pins, and a second call of the router                 same guides in a first call had routed 89 and
+                                                                    319 freed nets (one at 5 markers after 20
+                                                                    passes, beside two held nets). A net that was
+                                                                    held when the router first read the design is
+                                                                    not routed by a later call in that session, so
+                                                                    the rounds were taken out of the script
+======= =========================================================== ===============================================

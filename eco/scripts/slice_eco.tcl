@@ -10,14 +10,17 @@
 #   2. moves the loads of each changed endpoint's net onto the new cone's
 #      output, and removes the frozen cells that then drive nothing;
 #   3. places the new cells with every frozen cell locked, repairs timing on
-#      the new cells alone, and routes the touched nets incrementally;
-#   4. extracts the result and writes its database, parasitics and reports.
-# Fill, GDS and timing views follow from the slice's own stages.
+#      the new cells alone, and routes the touched nets globally;
+#   4. writes the database, its DEF and the route guides of the nets to
+#      route again, for the detailed route (slice_eco_route.tcl).
+# Extraction, the last flavor steps (slice_eco_swaps.tcl), fill, GDS and
+# timing views follow.
 
 source flow/common/read_asap7.tcl
 source flow/common/report_timing.tcl
 source flow/top/eco_common.tcl
 source eco/scripts/eco_swaps.tcl
+source eco/scripts/wire_shapes.tcl
 package require json
 
 set frozen_db $::env(ECO_FROZEN_DB)
@@ -560,22 +563,31 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
 }
 
 # ----------------------------------------------------------------------------
-# Incremental routing
+# Nets to route again
 # ----------------------------------------------------------------------------
 
+# The new and moved nets, and every net on a cell that is new or changed
+# more than by a flavor step (a flavor keeps the footprint, pins and place,
+# so its wires stay)
 set touched [dict create]
 foreach net $moved_nets {
   if {[$block findNet [$net getName]] ne "NULL"} {
     dict set touched [$net getName] $net
   }
 }
+set new_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen_cells $name]} {
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {$state eq [lrange [dict get $frozen_cells $name] 0 2]} {
+    lassign [dict get $frozen_cells $name] master x y
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} now
+    if {$base eq $now && [list {*}[$inst getLocation]] eq [list $x $y]} {
       continue
     }
+  } else {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -584,6 +596,60 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict set summary nets_touched [dict size $touched]
+
+# The frozen wires stay fixed in the route, so the new cells' nets can take
+# only tracks that no frozen wire holds. Held to the wires over the new cells
+# alone, the route of the first trial kept over a thousand markers in the
+# update logic, where most of the new cells stand. Frozen nets with wire on
+# M1 to M4, or a via between them, within the halo of a new cell are
+# therefore routed again too, which frees the tracks around the new cells.
+set halo [expr {round($::env(ECO_FREE_HALO_UM) * $dbu)}]
+set bin [expr {2 * $dbu}]
+array set near {}
+foreach box $new_boxes {
+  lassign $box x1 y1 x2 y2
+  set box [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      lappend near($i,$j) $box
+    }
+  }
+}
+proc near_new_cell {x1 y1 x2 y2} {
+  global near bin
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![info exists near($i,$j)]} {
+        continue
+      }
+      foreach box $near($i,$j) {
+        lassign $box a1 b1 a2 b2
+        if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  foreach shape [wire_boxes [$net getWire]] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in {M1 V1 M2 V2 M3 V3 M4} && [near_new_cell $x1 $y1 $x2 $y2]} {
+      dict set touched [$net getName] $net
+      incr neighbours
+      break
+    }
+  }
+}
+dict set summary nets_freed_near_new $neighbours
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -601,41 +667,6 @@ foreach net $empty_nets {
   }
 }
 
-# Nets that the ECO did not touch keep their frozen wires. The router takes
-# every net that has a route guide, and the incremental global route leaves
-# guides on all of them, so the guides of untouched routed nets are cleared
-# and the router routes the touched and new nets alone.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $net clearGuides
-  incr cleared
-}
-dict set summary guides_cleared $cleared
-
-global_connect
-tee -variable route_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1]
-set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log]
-if {[llength $counts] == 0} {
-  stop "no violation count in the detailed route log"
-}
-set violations [lindex $counts end]
-dict set summary drc_violations $violations
-if {![design_is_routed]} {
-  stop "the design has unrouted nets"
-}
-
-# ----------------------------------------------------------------------------
-# Extraction and reports
-# ----------------------------------------------------------------------------
-
-# The database is written here; extraction and the last flavor swaps
-# follow in a session of their own (slice_eco_swaps.tcl).
-write_db $build/eco_route.odb
-
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $frozen_cells [$inst getName]]} {
@@ -644,13 +675,17 @@ foreach inst [$block getInsts] {
 }
 dict set summary cells_added $added
 
-set report [open $build/reports/eco_route_summary.rpt w]
+# The detailed route runs in a session of its own (slice_eco_route.tcl),
+# which reads this database as DEF and the global route's guides of the
+# nets to route
+global_connect
+write_guides $build/eco_place.guide
+write_def $build/eco_place.def
+write_db $build/eco_place.odb
+
+set report [open $build/reports/eco_place_summary.rpt w]
 dict for {name value} $summary {
   puts $report [format "%-20s %s" $name $value]
 }
 close $report
 puts [join [lmap {name value} $summary {format "%-20s %s" $name $value}] \n]
-
-if {$violations > 0} {
-  stop "$violations violations left after detailed routing"
-}

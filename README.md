@@ -60,11 +60,14 @@ Open:
 - The ECO of the replace rule: its specification (section 5.10), interface
   (section 9), review (design review, section 5), RTL, model and test
   patches are under eco/, and `make eco-slice` places 379 new cells on the
-  frozen routed slice with 269 frozen cells removed, but no trial has given
-  a routed ECO slice (runs/qar_slice_eco.rst). Trial 3 ended at 30
-  markers after its two-hour limit; trial 4, with only the touched nets
-  guided, was stopped at 538 markers after 15 passes. `qar_slice-eco`, `qar_top-eco`, the ECO's flat timing and
-  `make handoff-eco` have not been run; signoff/pending lists this.
+  frozen routed slice with 269 frozen cells removed. Its detailed route now
+  runs in a session of its own that holds every frozen wire fixed and
+  routes only the new, changed and nearby nets, but no trial has yet ended
+  without markers: with the frozen nets within 1 um of a new cell freed
+  (2,976 nets), the markers stood still near 300 in the update logic above
+  the macros (runs/qar_slice_eco.rst, section 3). `qar_slice-eco`,
+  `qar_top-eco`, the ECO's flat timing and `make handoff-eco` have not been
+  run; signoff/pending lists this.
 - F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
   700 ps for the operations, 514 ps for the results and 354 ps for the
   reset; the slice still carries 667, 517 and 443 ps, since changing them
@@ -99,7 +102,7 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice | a696728, runs/qar_slice_eco.rst | open (pending) |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice: 279 markers after nine passes with 2,976 nets routed and the other wires held (trial 6) | this commit, runs/qar_slice_eco.rst | open (pending) |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
@@ -116,11 +119,11 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
 
 ## Weaknesses
 
-- The slice ECO repairs timing on an estimate and then routes the whole
-  slice again: in the trial on the placement estimate, extraction read
-  68 ps worse than the estimate (-49.3 ps at SS). A trial on the top's
-  routed database showed that clearing the route guides of unchanged nets
-  still leaves the router's first pass running over the whole die.
+- The slice ECO repairs timing on the global route's estimate; the
+  extracted figures of a routed ECO slice do not exist yet. The router
+  does not route, in a later call of the same session, a net that was held
+  as special wiring when it first read the design (DRT-0218), so markers
+  left by a route cannot be cleared there by freeing the wires around them.
 - The top's hold margin is small: +2.2 ps at FF at sign-off, and the
   `scan_out[8]` fix rests on one hand-placed via move, which the sign-off
   DRC and LVS runs passed.
