@@ -102,7 +102,7 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice: 279 markers after nine passes with 2,976 nets routed and the other wires held (trial 6) | this commit, runs/qar_slice_eco.rst | open (pending) |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice: 279 markers after nine passes with 2,976 nets routed and the other wires held (trial 6) | 7d0cf73, runs/qar_slice_eco.rst | open (pending) |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
