@@ -167,4 +167,11 @@ Trial   Nets routed                                                 Outcome
                                                                     held when the router first read the design is
                                                                     not routed by a later call in that session, so
                                                                     the rounds were taken out of the script
+9       3,694: as trial 6 with a halo of 2 um (2,556 frozen nets,   5874 2394 2349 835 447 360 247 233 227 182 178
+        commit 7d0cf73, seven threads)                              in eleven passes, about 3 to 5 minutes each;
+                                                                    still running when this record was committed
+10      every net: ``ECO_FREE_ALL=1``, each frozen net guided along 5830 1450 in two passes, 18 and 10 minutes on
+        its own wire (commit 7d0cf73, seven threads)                seven threads (the frozen slice's own route
+                                                                    took 3.5 minutes for its first pass); still
+                                                                    running when this record was committed
 ======= =========================================================== ===============================================
