@@ -186,10 +186,11 @@ ECO_ROUTE_MARGIN_PS ?= 15
 ECO_HOLD_FLOOR_PS   ?= 8
 
 # Frozen nets with wire within this distance of a new cell are routed
-# again; with ECO_FREE_ALL = 1, every net is (the fallback of a full route
-# along the frozen wires)
+# again; with ECO_FREE_ALL = 1, every net is, each along its frozen wire.
+# The route with the other frozen wires held did not converge (the runs
+# record of the slice ECO, trials 5 to 9), so the full route is the default
 ECO_FREE_HALO_UM ?= 2.0
-ECO_FREE_ALL     ?= 0
+ECO_FREE_ALL     ?= 1
 ECO_PARAMS = place_margin=$(ECO_PLACE_MARGIN_PS) route_margin=$(ECO_ROUTE_MARGIN_PS) \
              hold_floor=$(ECO_HOLD_FLOOR_PS) free_halo=$(ECO_FREE_HALO_UM) free_all=$(ECO_FREE_ALL)
 

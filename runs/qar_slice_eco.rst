@@ -43,11 +43,12 @@ frozen synthesis's 10,544). Its steps are scripts in eco/scripts, run by
    database's own path shapes on all 12,659 routed nets of the frozen
    slice), and routes only the nets without wire, along the placement
    step's guides. Each held net then gets its frozen wire back unchanged.
-   With ``ECO_FREE_ALL=1`` it holds nothing and routes every net again,
-   each frozen net guided along its own wire: the fallback when the held
-   route does not converge.
-4. ``slice_eco_swaps.tcl`` extracts the routed database and makes the same
-   flavor steps against the extracted parasitics.
+   With ``ECO_FREE_ALL=1``, which ``make eco-slice`` now sets since the
+   held route did not converge (section 3), it holds nothing and routes
+   every net again, each frozen net guided along its own wire.
+4. ``slice_eco_swaps.tcl`` extracts a copy of the routed database in a
+   session of its own (extraction drops the router's patches), and makes
+   the same flavor steps against those parasitics.
 5. The slice's own fill stage, GDS stream and timing views follow in the
    ECO's folder, ``build/qar_slice_eco``.
 
@@ -168,10 +169,59 @@ Trial   Nets routed                                                 Outcome
                                                                     not routed by a later call in that session, so
                                                                     the rounds were taken out of the script
 9       3,694: as trial 6 with a halo of 2 um (2,556 frozen nets,   5874 2394 2349 835 447 360 247 233 227 182 178
-        commit 7d0cf73, seven threads)                              in eleven passes, about 3 to 5 minutes each;
-                                                                    still running when this record was committed
-10      every net: ``ECO_FREE_ALL=1``, each frozen net guided along 5830 1450 in two passes, 18 and 10 minutes on
-        its own wire (commit 7d0cf73, seven threads)                seven threads (the frozen slice's own route
-                                                                    took 3.5 minutes for its first pass); still
-                                                                    running when this record was committed
+        seven threads)                                              173 102 59 39 39 15 34 29 in 19 passes; stopped
+                                                                    when trial 10 had routed
+10      every net: ``ECO_FREE_ALL=1``, each frozen net guided along 5830 1450 1069 64 22 12 5 5 0 in nine passes
+        its own wire (seven threads)                                (18 minutes for the first, about 70 in all):
+                                                                    routed. Section 4
 ======= =========================================================== ===============================================
+
+4. Sign-off of trial 10
+=======================
+
+Trial 10 is the first routed ECO slice. After the route, extraction read
+-46.6 ps of setup at SS; 81 flavor steps took the ECO's own timing to
++3.0 ps (hold at FF +5.1 ps), with the record-update loop at +3.0 ps, so
+the loop's reserve was spent. Flat timing on that first build, with the
+ECO slice at all eight placements and the top as frozen, passed in all four
+sessions: func SS +3.0 ps, func FF +2.2 ps, shift SS +588.6 ps, shift FF
++2.3 ps, with no violation across the level boundary
+(runs/flat_timing_eco_trial10.txt). The layout picture is
+runs/qar_slice_eco_route.png.
+
+Its first sign-off run failed the routing and drc checks (8,055 M2
+minimum-area and 9,901 V1 enclosure markers among others) and the grid
+check (191,120 filler supply pins on no net). Both had causes in the
+scripts: extraction drops the router's patch rectangles from the wires, and
+the swaps session wrote the database after it; and a database read from a
+DEF has no global connection rules, so the fill stage left its fillers
+unconnected. The swaps session now extracts a copy in a session of its own
+and adds the slice's connection rules. Run again on the same route, the
+ECO's own timing read +7.2 ps of setup and +6.3 ps of hold, and the second
+sign-off run (runs/qar_slice_eco_signoff_trial10.txt) passes routing, drc
+(on 36 of 91 windows), lvs, grid, frozen (cells_added 379, cells_removed
+269, cells_resized 63, cells_moved 0, nets_rerouted 10,493), goals,
+slack (setup +0.1 ps, hold +5.1 ps), bench and coverage, and fails:
+
+- equiv and rtl: 4 of 1,394 registers' next states (``forward_record[70]``,
+  ``[71]``, ``[103]`` and ``s2_report[127]``) and 6 of 1,168 macro inputs
+  differ from the patched RTL and its synthesis, and the final netlist has
+  loops that neither has;
+- structure and constrained: that loop, through ``eco_new_or_carried``;
+- gatesim, power and ir: the loop oscillates in the gate simulation;
+- electrical: one frozen cell, ``_12597_``, drives 24.0 fF against its
+  23.04 fF limit at SS.
+
+The loop's cause was read in the netlists: in the patched synthesis, the OR4
+``_18013_`` reads ``_02816_``, and its output runs through an inverter, an
+AO32 and a buffer to ``new_or_carried``. In the ECO, that input reads
+``eco_new_or_carried`` instead: ``eco_cone.py``'s match by value took the two
+nets for equal, since they agreed under its 8,192 random patterns, and the
+cone closed on itself. A match by random patterns is no proof, so every
+net joined by value alone may be wrong; the four registers and six macro
+inputs are such cases or lie behind the loop (not traced one by one). The
+fix is to prove each match by value (or to drop those that are not proved)
+before the cone is built, and then to place, route and sign off again;
+without the matches by value, the cones of earlier trials read -130 ps
+after sizing at the placement estimate. Neither was done in this session.
+qar_top-eco was not run, since the slice it would read fails.

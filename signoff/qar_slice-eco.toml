@@ -20,12 +20,16 @@ gds   = "build/qar_slice_eco/final.gds"
 # ----------------------------------------------------------------------------
 
 # The cones of the 33 changed endpoints take about 380 new cells where the
-# frozen design's equal logic cannot be reused, and the new cells' nets and
-# the frozen nets that they load or free are routed again.
+# frozen design's equal logic cannot be reused. A route of the new, changed
+# and nearby nets with every other frozen wire held fixed did not end
+# without markers (the runs record of the slice ECO, section 3), so the ECO
+# routes every net of the slice again, each frozen net along its own wire:
+# the bound on rerouted nets is the slice's net count, with room for the
+# new nets.
 [[goal]]
 figure = "cells_added"
 max    = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 13500

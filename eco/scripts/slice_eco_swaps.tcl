@@ -18,12 +18,33 @@ set_thread_count $::env(THREADS)
 
 read_db $build/eco_route.odb
 
+# The routed database comes from a DEF, which keeps no global connection
+# rules, and the fill stage connects its filler cells by them: the slice's
+# own rules again (its grid stage)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
 eco_read_corners
 
 eco_read_sdc $::env(SLICE_SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/eco_route.spef
+
+# Extraction drops the router's patches from the wires, so it runs on a
+# copy of the database in a session of its own, and this session, which
+# writes the ECO database, reads its parasitics. A flavor step changes no
+# wire, so they stay those of the routed database.
+set extract [open $build/eco_extract.tcl w]
+puts $extract [join [list \
+  "source flow/common/read_asap7.tcl" \
+  "read_db $build/eco_route.odb" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file \$asap7_dir/rcx_patterns.rules" \
+  "write_spef $build/eco_route.spef"] \n]
+close $extract
+file delete -force $build/eco_route.spef
+exec openroad -no_init -no_splash -exit $build/eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $build/eco_route.spef]} {
+  error "slice_eco_swaps: extraction wrote no $build/eco_route.spef"
+}
 read_spef -corner SS $build/eco_route.spef
 read_spef -corner FF $build/eco_route.spef
 
