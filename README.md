@@ -59,15 +59,19 @@ Open:
 
 - The ECO of the replace rule: its specification (section 5.10), interface
   (section 9), review (design review, section 5), RTL, model and test
-  patches are under eco/, and `make eco-slice` places 379 new cells on the
-  frozen routed slice with 269 frozen cells removed. Its detailed route now
-  runs in a session of its own that holds every frozen wire fixed and
-  routes only the new, changed and nearby nets, but no trial has yet ended
-  without markers: with the frozen nets within 1 um of a new cell freed
-  (2,976 nets), the markers stood still near 300 in the update logic above
-  the macros (runs/qar_slice_eco.rst, section 3). `qar_slice-eco`,
-  `qar_top-eco`, the ECO's flat timing and `make handoff-eco` have not been
-  run; signoff/pending lists this.
+  patches are under eco/. `make eco-slice` places 379 new cells on the
+  frozen routed slice (269 frozen cells removed) and, in trial 10, routed
+  every net again along its frozen wire to 0 markers; a route with the
+  other frozen wires held fixed stood still at 15 to 40 markers (trials 5
+  to 9). Its sign-off (runs/qar_slice_eco_signoff_trial10.txt) passes
+  routing, drc, lvs, grid, frozen, slack (setup +0.1 ps, hold +5.1 ps) and
+  the bench, and fails equivalence: the cone's match of nets by random
+  patterns joined two nets that are not equal, which left a combinational
+  loop and 4 registers and 6 macro inputs that differ from the patched RTL
+  (runs/qar_slice_eco.rst, section 4). Flat timing with that slice passes
+  (runs/flat_timing_eco_trial10.txt), but the slice is wrong, so
+  `qar_top-eco` and `make handoff-eco` have not been run; signoff/pending
+  lists this.
 - F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
   700 ps for the operations, 514 ps for the results and 354 ps for the
   reset; the slice still carries 667, 517 and 443 ps, since changing them
@@ -102,7 +106,7 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | no routed ECO slice: 279 markers after nine passes with 2,976 nets routed and the other wires held (trial 6) | 7d0cf73, runs/qar_slice_eco.rst | open (pending) |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | qar_slice-eco SIGNOFF FAIL, 21 checks passed: equiv, rtl, structure, constrained, gatesim, power, ir (a loop from a wrong match by value) and electrical (one pin, 24.0 fF against 23.04) fail; qar_top-eco not run | 0b9885e, slice ECO trial 10, `signoff run` | open (pending) |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
@@ -119,11 +123,13 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
 
 ## Weaknesses
 
-- The slice ECO repairs timing on the global route's estimate; the
-  extracted figures of a routed ECO slice do not exist yet. The router
-  does not route, in a later call of the same session, a net that was held
-  as special wiring when it first read the design (DRT-0218), so markers
-  left by a route cannot be cleared there by freeing the wires around them.
+- The slice ECO's cone matches nets by their values under random
+  patterns, without proof, and one such match was wrong (trial 10). Its
+  route rebuilds every wire of the slice, since a route with the other
+  frozen wires held did not converge, and the router does not route, in a
+  later call of the same session, a net that was held when it first read
+  the design (DRT-0218). The ECO spent the record-update loop's reserve
+  (+3.0 ps left in its own timing).
 - The top's hold margin is small: +2.2 ps at FF at sign-off, and the
   `scan_out[8]` fix rests on one hand-placed via move, which the sign-off
   DRC and LVS runs passed.
