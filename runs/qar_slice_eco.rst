@@ -212,16 +212,21 @@ slack (setup +0.1 ps, hold +5.1 ps), bench and coverage, and fails:
 - electrical: one frozen cell, ``_12597_``, drives 24.0 fF against its
   23.04 fF limit at SS.
 
-The loop's cause was read in the netlists: in the patched synthesis, the OR4
-``_18013_`` reads ``_02816_``, and its output runs through an inverter, an
-AO32 and a buffer to ``new_or_carried``. In the ECO, that input reads
-``eco_new_or_carried`` instead: ``eco_cone.py``'s match by value took the two
-nets for equal, since they agreed under its 8,192 random patterns, and the
-cone closed on itself. A match by random patterns is no proof, so every
-net joined by value alone may be wrong; the four registers and six macro
-inputs are such cases or lie behind the loop (not traced one by one). The
-fix is to prove each match by value (or to drop those that are not proved)
-before the cone is built, and then to place, route and sign off again;
-without the matches by value, the cones of earlier trials read -130 ps
-after sizing at the placement estimate. Neither was done in this session.
+The loop's cause was read in the netlists and in ``cone.json``. In the
+patched synthesis, the OR4 ``_18013_`` reads ``_02816_``, and its output
+runs through an inverter, an AO32 and a buffer to ``new_or_carried``, the D
+input of ``s2_report[127]``. ``eco_cone.py`` matched ``_02816_`` by value to
+the frozen net ``record_new``, which is also the frozen root of that
+target. ``slice_eco.tcl`` then moved every load of the root onto the new
+output, the new OR4's input among them, so the cone closed on itself
+through ``eco_new_or_carried``. The four registers and six macro inputs
+that differ (record bits 70, 71 and 103 in the lane 1 macros' bits 6, 7
+and 39, and ``s2_report[127]``) were not traced one by one; they may lie
+behind the loop. The load move now leaves a new cell's input on the root.
+With that change, the placement step alone was run again in a scratch
+folder: a probe that walks the new cells' inputs back to new drivers found
+the loop (``eco__18013_`` to ``eco__18016_``) in trial 10's placement and
+no loop among the 379 new cells after the change. The probe covers loops
+through new cells only, and is not one of the project's checks. The route,
+swaps, sign-off and flat timing were not run again on the change.
 qar_top-eco was not run, since the slice it would read fails.

@@ -286,7 +286,15 @@ foreach cell [dict get $cone cells] {
 }
 dict set summary cells_added_cone [llength $new_cells]
 
-# The targets' loads move from the frozen roots to the new outputs
+# The targets' loads move from the frozen roots to the new outputs. A new
+# cell that reads a root as an edge net keeps it: moved too, it closed the
+# cone on itself (trial 10: record_new, the frozen root of s2_report[127],
+# is also the edge of the new cone's OR4, and the loop ran through
+# eco_new_or_carried)
+set new_cell_names [dict create]
+foreach inst $new_cells {
+  dict set new_cell_names [$inst getName] 1
+}
 set moved_nets {}
 dict for {target root} $targets {
   set net_name [dict get $cone targets $target]
@@ -295,7 +303,7 @@ dict for {target root} $targets {
   }
   set new_net [dict get $new_nets $net_name]
   foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] && ![dict exists $new_cell_names [[$iterm getInst] getName]]} {
       $iterm disconnect
       $iterm connect $new_net
     }

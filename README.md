@@ -65,10 +65,12 @@ Open:
   other frozen wires held fixed stood still at 15 to 40 markers (trials 5
   to 9). Its sign-off (runs/qar_slice_eco_signoff_trial10.txt) passes
   routing, drc, lvs, grid, frozen, slack (setup +0.1 ps, hold +5.1 ps) and
-  the bench, and fails equivalence: the cone's match of nets by random
-  patterns joined two nets that are not equal, which left a combinational
+  the bench, and fails equivalence: moving the frozen root's loads onto
+  the new output also moved a new cell's input, which left a combinational
   loop and 4 registers and 6 macro inputs that differ from the patched RTL
-  (runs/qar_slice_eco.rst, section 4). Flat timing with that slice passes
+  (runs/qar_slice_eco.rst, section 4). The move is mended; the placement
+  step then has no loop among the new cells, and the route and sign-off
+  have not been run again. Flat timing with that slice passes
   (runs/flat_timing_eco_trial10.txt), but the slice is wrong, so
   `qar_top-eco` and `make handoff-eco` have not been run; signoff/pending
   lists this.
@@ -106,7 +108,7 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | qar_slice-eco SIGNOFF FAIL, 21 checks passed: equiv, rtl, structure, constrained, gatesim, power, ir (a loop from a wrong match by value) and electrical (one pin, 24.0 fF against 23.04) fail; qar_top-eco not run | 0b9885e, slice ECO trial 10, `signoff run` | open (pending) |
+| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | qar_slice-eco SIGNOFF FAIL, 21 checks passed: equiv, rtl, structure, constrained, gatesim, power, ir (a loop that the load move left) and electrical (one pin, 24.0 fF against 23.04) fail; qar_top-eco not run | 0b9885e, slice ECO trial 10, `signoff run` | open (pending) |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
@@ -124,8 +126,8 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
 ## Weaknesses
 
 - The slice ECO's cone matches nets by their values under random
-  patterns, without proof, and one such match was wrong (trial 10). Its
-  route rebuilds every wire of the slice, since a route with the other
+  patterns, without proof; whether any such match is wrong is not known
+  until the ECO's equivalence check passes or names one. Its route rebuilds every wire of the slice, since a route with the other
   frozen wires held did not converge, and the router does not route, in a
   later call of the same session, a net that was held when it first read
   the design (DRT-0218). The ECO spent the record-update loop's reserve
