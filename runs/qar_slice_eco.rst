@@ -230,3 +230,8 @@ no loop among the 379 new cells after the change. The probe covers loops
 through new cells only, and is not one of the project's checks. The route,
 swaps, sign-off and flat timing were not run again on the change.
 qar_top-eco was not run, since the slice it would read fails.
+
+Trial 11, the scripts of commit a498857 at ten threads (placement, then
+the full route of trial 10), was started after that commit. Its route read
+5944 and 1389 markers in its first two passes, about 20 minutes each beside
+a CI run, and had not ended when the session closed, so it has no result.

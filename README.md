@@ -41,7 +41,8 @@ Closed:
   levels (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
   SDC of each mode); doc/integration.rst gives what chip integration needs.
 - CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
-  57d8812 and 9610956 (run at four threads in place of the committed eight).
+  57d8812, 9610956 and a498857 (run at four threads in place of the
+  committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
   eight review cases); design review, section 4.
@@ -109,7 +110,7 @@ Each figure names the commit and the run that produced it.
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
 | ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | qar_slice-eco SIGNOFF FAIL, 21 checks passed: equiv, rtl, structure, constrained, gatesim, power, ir (a loop that the load move left) and electrical (one pin, 24.0 fF against 23.04) fail; qar_top-eco not run | 0b9885e, slice ECO trial 10, `signoff run` | open (pending) |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 9610956, `.ci/run` | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | a498857, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
 | Release 1.0 | `signoff run --release` on every configuration | not run | | open |
