@@ -191,12 +191,19 @@ ECO_HOLD_FLOOR_PS   ?= 8
 # record of the slice ECO, trials 5 to 9), so the full route is the default
 ECO_FREE_HALO_UM ?= 2.0
 ECO_FREE_ALL     ?= 1
+# A frozen driver that the new loads take over this fraction of its
+# capacitance limit (placement estimate) has the new loads moved onto a new
+# buffer of this master
+ECO_CAP_FRACTION ?= 0.8
+ECO_CAP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
 ECO_PARAMS = place_margin=$(ECO_PLACE_MARGIN_PS) route_margin=$(ECO_ROUTE_MARGIN_PS) \
-             hold_floor=$(ECO_HOLD_FLOOR_PS) free_halo=$(ECO_FREE_HALO_UM) free_all=$(ECO_FREE_ALL)
+             hold_floor=$(ECO_HOLD_FLOOR_PS) free_halo=$(ECO_FREE_HALO_UM) free_all=$(ECO_FREE_ALL) \
+             cap_fraction=$(ECO_CAP_FRACTION) cap_buffer=$(ECO_CAP_BUFFER)
 
 ECO_SLICE_ENV = ECO_FROZEN_DB=$(abspath $(ECO_FROZEN))/final.odb ECO_BUILD=$(abspath $(ECO_SLICE)) \
                 ECO_CONE=$(abspath $(ECO_SLICE))/cone.json SLICE_SDC=$(ECO_SLICE_SDC) \
-                ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_FREE_HALO_UM=$(ECO_FREE_HALO_UM) ECO_FREE_ALL=$(ECO_FREE_ALL) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
+                ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_FREE_HALO_UM=$(ECO_FREE_HALO_UM) ECO_FREE_ALL=$(ECO_FREE_ALL) \
+                ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) ECO_CAP_BUFFER=$(ECO_CAP_BUFFER) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
 
 define eco_openroad
 	@mkdir -p $(ECO_SLICE)/logs

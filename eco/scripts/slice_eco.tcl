@@ -492,6 +492,7 @@ proc legalize {step} {
 
 legalize "first placement"
 
+
 # The new and changed nets are routed globally, so that the repair reads
 # the parasitics of their routes: the placement estimate read the frozen
 # slice 12.6 ps better than its extraction, and the new cells' first trial
@@ -509,6 +510,93 @@ set parasitics -global_routing
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_*]
 estimate_parasitics $parasitics
+
+# ----------------------------------------------------------------------------
+# Frozen drivers that the new loads take near their capacitance limit
+# ----------------------------------------------------------------------------
+
+# An edge net keeps its frozen driver, and a flavor step does not make a
+# driver's limit any larger. Where the new cells' inputs take a frozen
+# driver over ECO_CAP_FRACTION of its Liberty limit at a corner (trial 10:
+# _12597_/Y drove 14 frozen and 18 new inputs, 28.4 fF at FF against a
+# limit of 23.04 fF), a new buffer at the new loads' mean place takes them
+# over, so that the driver keeps its frozen loads and the buffer's input.
+# The global route's estimate decides; the fraction leaves room for the
+# detailed route's wire.
+proc driver_capacitance {net_name} {
+  tee -quiet -variable text [list report_check_types -max_capacitance -net $net_name]
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $text -> pin limit cap]} {
+    stop "no capacitance check read on $net_name: $text"
+  }
+  return [list $pin $limit $cap]
+}
+
+set cap_fraction $::env(ECO_CAP_FRACTION)
+set buffer_master [$db findMaster $::env(ECO_CAP_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  stop "no master $::env(ECO_CAP_BUFFER)"
+}
+set cap_buffers {}
+foreach net [$block getNets] {
+  set driver [output_iterm $net]
+  if {$driver eq "NULL" || ![dict exists $frozen_cells [[$driver getInst] getName]]} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $frozen_cells [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  lassign [driver_capacitance [netlist_name [$net getName]]] pin limit cap
+  if {$cap <= $cap_fraction * $limit} {
+    continue
+  }
+  # The resizer's insertion keeps the estimated parasitics consistent; the
+  # same edit made in the database stopped the repair (EST-0104)
+  set name eco_capbuf_[llength $cap_buffers]
+  set xs 0
+  set ys 0
+  set load_pins {}
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+    lappend load_pins [netlist_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set location [list [expr {double($xs) / [llength $new_loads] / $dbu}] [expr {double($ys) / [llength $new_loads] / $dbu}]]
+  insert_buffer -buffer_cell [$buffer_master getName] -net [netlist_name [$net getName]] \
+    -load_pins [get_pins $load_pins] -location $location -buffer_name $name -net_name ${name}_out
+  set buffer NULL
+  foreach iterm [$net getITerms] {
+    if {[string match ${name}* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    stop "the buffer $name is not on [$net getName]"
+  }
+  foreach iterm $new_loads {
+    if {[[$iterm getNet] getName] eq [$net getName]} {
+      stop "[[$iterm getInst] getName] is still on [$net getName] after $name"
+    }
+  }
+  lappend new_cells $buffer
+  lappend cap_buffers [format "%s %s %.2f fF of %.2f fF, %d new loads" $name $pin $cap $limit [llength $new_loads]]
+}
+dict set summary cap_buffers [llength $cap_buffers]
+set channel [open $build/reports/eco_cap_buffers.txt w]
+puts $channel "# ECO_CAP_FRACTION $cap_fraction, global route estimate, worst corner"
+puts $channel [join $cap_buffers \n]
+close $channel
+if {[llength $cap_buffers] > 0} {
+  legalize "capacitance buffers"
+  estimate_parasitics $parasitics
+}
+
 dict set summary place_setup_ss_ps [format %.1f [sta::worst_slack -max -corner SS]]
 dict set summary place_hold_ff_ps  [format %.1f [sta::worst_slack -min -corner FF]]
 
