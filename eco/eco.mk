@@ -196,14 +196,16 @@ ECO_FREE_ALL     ?= 1
 # buffer of this master
 ECO_CAP_FRACTION ?= 0.8
 ECO_CAP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
+# and so has a frozen logic cell (not a buffer) with this many new loads
+ECO_CAP_NEW_LOADS ?= 8
 ECO_PARAMS = place_margin=$(ECO_PLACE_MARGIN_PS) route_margin=$(ECO_ROUTE_MARGIN_PS) \
              hold_floor=$(ECO_HOLD_FLOOR_PS) free_halo=$(ECO_FREE_HALO_UM) free_all=$(ECO_FREE_ALL) \
-             cap_fraction=$(ECO_CAP_FRACTION) cap_buffer=$(ECO_CAP_BUFFER)
+             cap_fraction=$(ECO_CAP_FRACTION) cap_buffer=$(ECO_CAP_BUFFER) cap_new_loads=$(ECO_CAP_NEW_LOADS)
 
 ECO_SLICE_ENV = ECO_FROZEN_DB=$(abspath $(ECO_FROZEN))/final.odb ECO_BUILD=$(abspath $(ECO_SLICE)) \
                 ECO_CONE=$(abspath $(ECO_SLICE))/cone.json SLICE_SDC=$(ECO_SLICE_SDC) \
                 ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_FREE_HALO_UM=$(ECO_FREE_HALO_UM) ECO_FREE_ALL=$(ECO_FREE_ALL) \
-                ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) ECO_CAP_BUFFER=$(ECO_CAP_BUFFER) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
+                ECO_CAP_FRACTION=$(ECO_CAP_FRACTION) ECO_CAP_BUFFER=$(ECO_CAP_BUFFER) ECO_CAP_NEW_LOADS=$(ECO_CAP_NEW_LOADS) THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME)
 
 define eco_openroad
 	@mkdir -p $(ECO_SLICE)/logs

@@ -18,7 +18,10 @@ Usage: eco_cone.py NETLIST LEF... --target NET... --out FILE.json
 
 import argparse
 import json
+import os
 import re
+import subprocess
+import tempfile
 import sys
 
 
@@ -376,6 +379,106 @@ class Simulation:
         return 0.1 * self.patterns < ones < 0.9 * self.patterns
 
 
+class Proof:
+    """Proves a match by value: the patched net and the frozen net as one
+    miter over their cones down to the shared edges (register and macro
+    output pins by instance and pin name, ports, constants), written as
+    BLIF and decided by ABC's SAT solver. Only UNSATISFIABLE, that is no
+    input on which the two nets differ, proves the match; a difference or
+    an undecided run rejects it."""
+
+    def __init__(self, sides, directions, functions, abc, workdir, conflicts):
+        self.sides = sides          # {"p": (instances, driver), "f": (...)}
+        self.directions = directions
+        self.functions = functions
+        self.abc = abc
+        self.workdir = workdir
+        self.conflicts = conflicts
+        self.tables = {}
+        self.runs = 0
+        self.results = {}
+
+    def table(self, master, pin, inputs):
+        key = (master, pin)
+        if key not in self.tables:
+            function = self.functions.get(master, {}).get(pin)
+            if function is None:
+                fail(f"no function for {master}/{pin}")
+            code = compile_function(function)
+            rows = []
+            for bits in range(1 << len(inputs)):
+                values = {name: (-1 if bits >> (len(inputs) - 1 - k) & 1 else 0)
+                          for k, name in enumerate(inputs)}
+                if eval(code, {}, {"v": values}) & 1:
+                    rows.append(format(bits, f"0{len(inputs)}b") if inputs else "")
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def cone(self, side, net, names, gates, edges):
+        instances, driver = self.sides[side]
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if (side, current) in names:
+                continue
+            if re.fullmatch(r"\d+'[bhd][0-9a-fA-F]+", current):
+                signal = f"n{len(names)}"
+                names[(side, current)] = signal
+                gates.append((signal, [], [""] if current.split("'")[1][1:].strip("0") else []))
+                continue
+            if current not in driver:
+                key = ("port", current)
+            else:
+                name, pin = driver[current]
+                master, pins = instances[name]
+                key = ("reg", name, pin) if sequential(master) else None
+            if key is not None:
+                if key not in edges:
+                    edges[key] = f"e{len(edges)}"
+                names[(side, current)] = edges[key]
+                continue
+            inputs = sorted((p, n) for p, n in pins.items()
+                            if pin_direction(self.directions, master, p) == "input")
+            missing = [n for _, n in inputs if (side, n) not in names]
+            if missing:
+                stack.append(current)
+                stack.extend(missing)
+                continue
+            signal = f"n{len(names)}"
+            names[(side, current)] = signal
+            gates.append((signal, [names[(side, n)] for _, n in inputs],
+                          self.table(master, pin, [p for p, _ in inputs])))
+
+    def equal(self, patched_net, frozen_net):
+        key = (patched_net, frozen_net)
+        if key in self.results:
+            return self.results[key]
+        names, gates, edges = {}, [], {}
+        self.cone("p", patched_net, names, gates, edges)
+        self.cone("f", frozen_net, names, gates, edges)
+        lines = [".model miter", ".inputs " + " ".join(edges.values()) if edges else ".inputs",
+                 ".outputs miter"]
+        for signal, inputs, rows in gates:
+            lines.append(".names " + " ".join(inputs + [signal]))
+            lines.extend(f"{row} 1".strip() for row in rows)
+        lines.append(f".names {names[('p', patched_net)]} {names[('f', frozen_net)]} miter")
+        lines += ["10 1", "01 1", ".end"]
+        path = os.path.join(self.workdir, "miter.blif")
+        with open(path, "w") as channel:
+            channel.write("\n".join(lines) + "\n")
+        try:
+            run = subprocess.run([self.abc, "-c", f"read_blif {path}; strash; sat -C {self.conflicts}"],
+                                 capture_output=True, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"ABC did not run on {patched_net} and {frozen_net}: {error}")
+        self.runs += 1
+        verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", run.stdout, re.M)
+        if run.returncode != 0 or len(verdicts) != 1:
+            fail(f"ABC gave no verdict on {patched_net} and {frozen_net}: {run.stdout[-400:]}{run.stderr[-400:]}")
+        self.results[key] = verdicts[0]
+        return verdicts[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -386,6 +489,10 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[],
                         help="Liberty files whose functions simulate both netlists, so that nets equal under random patterns are reused too")
     parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--abc", default="yosys-abc",
+                        help="ABC, whose SAT solver proves each match by value before the cone uses it")
+    parser.add_argument("--conflicts", type=int, default=1000000,
+                        help="conflict limit of each proof; an undecided proof rejects the match")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lefs)
@@ -445,6 +552,11 @@ def main():
                         {"net": net, "instance": name, "pin": pin, "function": function_class(master)})
             patched_simulation = Simulation(instances, driver, directions, functions,
                                             args.patterns, "eco")
+            workdir = tempfile.mkdtemp(prefix="eco_cone_")
+            proof = Proof({"p": (instances, driver), "f": (frozen_instances, frozen_driver)},
+                          directions, functions, args.abc, workdir, args.conflicts)
+    rejected = {}
+    refuted = []
 
     cone = set()
     edges = {}
@@ -465,8 +577,19 @@ def main():
             if simulated and patched_simulation.lively(net):
                 found = simulated.get(patched_simulation.value(net))
                 if found:
-                    edges[net] = {"kind": "net", "by": "simulation", "frozen": found}
-                    continue
+                    # Equal values under random patterns only nominate a
+                    # match; each frozen net is used only once proved equal
+                    proved = []
+                    for candidate in found:
+                        verdict = proof.equal(net, candidate["net"])
+                        rejected[verdict] = rejected.get(verdict, 0) + (verdict != "UNSATISFIABLE")
+                        if verdict == "UNSATISFIABLE":
+                            proved.append(candidate)
+                        else:
+                            refuted.append(f"{net} {candidate['net']} {verdict}")
+                    if proved:
+                        edges[net] = {"kind": "net", "by": "simulation, proved", "frozen": proved}
+                        continue
         if re.fullmatch(r"\d+'[bhd][0-9a-fA-F]+", net):
             edges[net] = {"kind": "constant", "value": int(net.split("'")[1][1:], 16 if "'h" in net else 2 if "'b" in net else 10)}
             continue
@@ -521,6 +644,7 @@ def main():
         "target_loads": target_loads,
         "cells": cells,
         "edges": {net: edges[net] for net in sorted(edges)},
+        "refuted": refuted,
     }
     with open(args.out, "w") as channel:
         json.dump(result, channel, indent=1)
@@ -528,7 +652,9 @@ def main():
     for edge in edges.values():
         kinds[edge["kind"]] = kinds.get(edge["kind"], 0) + 1
     print(f"eco_cone: {len(args.target)} targets, {len(cells)} cone cells, "
-          f"{len(edges)} edge nets ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})")
+          f"{len(edges)} edge nets ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}); "
+          f"matches by value refuted: {len(refuted)} "
+          f"({', '.join(f'{k} {v}' for k, v in sorted(rejected.items()) if v) or 'none'})")
 
 
 if __name__ == "__main__":

@@ -521,6 +521,9 @@ estimate_parasitics $parasitics
 # _12597_/Y drove 14 frozen and 18 new inputs, 28.4 fF at FF against a
 # limit of 23.04 fF), a new buffer at the new loads' mean place takes them
 # over, so that the driver keeps its frozen loads and the buffer's input.
+# A logic cell that takes ECO_CAP_NEW_LOADS new inputs or more gets one too
+# (trial 12: _12596_ took 18 new inputs and _12655_ 31, and a frozen path
+# through both to a macro's write data missed setup by 3.5 ps in sign-off).
 # The global route's estimate decides; the fraction leaves room for the
 # detailed route's wire.
 proc driver_capacitance {net_name} {
@@ -552,7 +555,8 @@ foreach net [$block getNets] {
     continue
   }
   lassign [driver_capacitance [netlist_name [$net getName]]] pin limit cap
-  if {$cap <= $cap_fraction * $limit} {
+  set many [expr {[llength $new_loads] >= $::env(ECO_CAP_NEW_LOADS) && ![is_buffer [[$driver getInst] getMaster]]}]
+  if {$cap <= $cap_fraction * $limit && !$many} {
     continue
   }
   # The resizer's insertion keeps the estimated parasitics consistent; the

@@ -32,10 +32,27 @@ eco_read_sdc $::env(SLICE_SDC)
 # copy of the database in a session of its own, and this session, which
 # writes the ECO database, reads its parasitics. A flavor step changes no
 # wire, so they stay those of the routed database.
+#
+# The kit's technology LEF gives its cut layers no resistance, so the
+# extraction counted every via at 0 ohm, and the ECO's own timing read
+# trial 12 +8.2 ps where sign-off read -3.5 ps. The copy takes each cut
+# layer's resistance from the kit's RC settings (setRC.tcl, in kilohm).
+set cuts {}
+set channel [open $asap7_dir/setRC.tcl]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+    lappend cuts "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$kohm * 1000.0}]"
+  }
+}
+close $channel
+if {[llength $cuts] == 0} {
+  error "slice_eco_swaps: no via resistance read from $asap7_dir/setRC.tcl"
+}
 set extract [open $build/eco_extract.tcl w]
 puts $extract [join [list \
   "source flow/common/read_asap7.tcl" \
   "read_db $build/eco_route.odb" \
+  {*}$cuts \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file \$asap7_dir/rcx_patterns.rules" \
   "write_spef $build/eco_route.spef"] \n]
