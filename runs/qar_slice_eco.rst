@@ -235,3 +235,71 @@ Trial 11, the scripts of commit a498857 at ten threads (placement, then
 the full route of trial 10), was started after that commit. Its route read
 5944 and 1389 markers in its first two passes, about 20 minutes each beside
 a CI run, and had not ended when the session closed, so it has no result.
+The session closed before trial 11 ended. In the next session it was run
+again at twelve threads and stopped in its second pass, once the
+electrical failure's cause was found (section 5), so trial 11 has no
+result.
+
+5. Trials 12 and 13
+===================
+
+Trial 12 (commit b811902, twelve threads). ``_12597_``'s excess load came
+from the ECO: the frozen net ``_06263_`` had 14 inputs, and 18 new cells
+read it as an edge net, 28.4 fF at FF against the cell's 23.04 fF limit.
+The placement step now gives the new inputs of such a net a buffer of
+their own (``eco_capbuf_N``), inserted by the resizer's ``insert_buffer``.
+The same edit made in the database stopped the repair that follows on
+EST-0104 ("inconsistent parasitics state"), three times in a scratch
+folder, with and without a global_connect call after it. The route
+reached 0 markers in about 66 minutes. The ECO's own timing read +8.2 ps
+of setup at SS and +8.5 ps of hold at FF. Its sign-off
+(runs/qar_slice_eco_signoff_trial12.txt) passes 23 checks, electrical,
+structure and constrained among them, so the loop is gone. It fails:
+
+- equiv and rtl: the same 4 registers and 6 macro inputs as in trial 10,
+  so the loop was not their cause;
+- gatesim, power and ir: the gate simulation's updates differ from the
+  bench's (the same fault);
+- slack: -3.5 ps of setup at SS on a frozen path from ``select_forward``
+  through ``_12596_`` (18 new loads) and ``_12655_`` (31 new loads) to a
+  macro's write data, 6 endpoints, 11.2 ps in all.
+
+Two causes were found, read in cone.json and in the paths:
+
+- The matches by value. Random patterns only nominate a match; a proof
+  was missing. ``eco_cone.py`` now proves each nominated match before it
+  uses it. It writes the patched and the frozen cone as one miter in BLIF,
+  down to the edges that both netlists share, and runs ABC's SAT solver.
+  Only UNSATISFIABLE proves a match; a difference or an undecided run
+  rejects it, and the cone then takes in the patched driver. Of the 238
+  nominated matches, 15 are refuted, ``_02816_`` against ``record_new``
+  (trial 10's loop) among them. The cone grows from 379 to 389 cells.
+  That these 15 matches caused the 4 registers and 6 macro inputs is
+  inferred; trial 13's sign-off decides it.
+- The ECO's own extraction. The kit's technology LEF gives the cut layers
+  no resistance, so the swaps session's extraction counted every via at 0
+  ohm. It now takes each cut layer's resistance from the kit's RC settings.
+  On trial 12's route, that extraction read -3.48 ps of setup and +7.28 ps
+  of hold: the figures of the sign-off's own extraction on the same
+  database. The old extraction had read +8.2 ps. Before the swaps, the
+  route reads -60.2 ps with the via resistances and -51.8 ps without.
+
+The buffer rule also covers a frozen logic cell with 8 new loads or more,
+since the frozen path above slowed where the new loads hung on
+``_12596_`` and ``_12655_``. Trial 13's placement step gives 12 buffers.
+Its repair then reads +31.3 ps of setup at the global route's estimate,
+against +13.8 ps in trial 12.
+
+Trial 13 (commit cfde80d, twelve threads) routed to 0 markers in about 80
+minutes (43 markers stood for three passes before the last). After the
+route, the extraction with the via resistances read -29.0 ps of setup at
+SS; 55 flavor steps took it to +2.0 ps, with hold at FF at +6.1 ps and
+the record-update loop at +2.0 ps. Its sign-off
+(runs/qar_slice_eco_signoff_trial13.txt) gives SIGNOFF PASS with 29 checks:
+equiv, rtl, gatesim, power, ir, slack (setup +2.0 ps, hold +6.1 ps),
+electrical, frozen (cells_added 401, cells_removed 264, cells_resized 43,
+cells_moved 0, nets_rerouted 10,530) and drc among them. Its figures were
+recorded as the qar_slice-eco rows of runs/signoff.csv. With the refuted
+matches out of the cone, equiv and rtl pass, which settles the inference
+above. The layout picture,
+runs/qar_slice_eco_route.png, is trial 13's.
