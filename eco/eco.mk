@@ -306,8 +306,19 @@ ECO_TOP ?= $(BUILD)/qar_top_eco
 $(ECO_TOP)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(ECO_SLICE)/final.gds
 	$(call top_stream,$(ECO_SLICE)/final.gds,$(ECO_TOP)/logs)
 
+# The ECO top's database: the frozen top's final DEF read with the ECO
+# slice's abstract. Its sign-off's [frozen] table compares it with the
+# frozen top's database (the sign-off command refuses a start that is the
+# final layout itself, which a plain copy was)
+ECO_TOP_LEFS = $(filter-out %qar_slice.lef,$(TOP_LEFS)) $(abspath $(ECO_SLICE))/views/qar_slice.lef
+$(ECO_TOP)/final.odb: $(TOP_OUT)/final.odb $(ECO_SLICE)/views/ROUTED eco/scripts/top_eco_db.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	ECO_TOP_LEFS="$(ECO_TOP_LEFS)" ECO_TOP_DEF=$(abspath $(TOP_OUT))/final.def ECO_TOP_ODB=$(abspath $@) \
+	  openroad -no_init -no_splash -exit eco/scripts/top_eco_db.tcl > $(ECO_TOP)/logs/db.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/logs/db.log; rm -f $@; exit 1; }
+
 .PHONY: eco-top eco-flat-timing
-eco-top: $(ECO_TOP)/final.gds $(ECO_SLICE)/views/ROUTED
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.odb $(ECO_SLICE)/views/ROUTED
 
 eco-flat-timing: eco-top
 	$(MAKE) --no-print-directory -f Makefile flat-timing BUILD=$(BUILD) \

@@ -277,8 +277,10 @@ Two causes were found, read in cone.json and in the paths:
   That these 15 matches caused the 4 registers and 6 macro inputs is
   inferred; trial 13's sign-off decides it.
 - The ECO's own extraction. The kit's technology LEF gives the cut layers
-  no resistance, so the swaps session's extraction counted every via at 0
-  ohm. It now takes each cut layer's resistance from the kit's RC settings.
+  no resistance, and the session of its own that extracts a copy (since
+  trial 10's fix) did not load the kit's RC settings, which give them, so
+  it counted every via at 0 ohm. It now sets each cut layer's resistance
+  from those settings.
   On trial 12's route, that extraction read -3.48 ps of setup and +7.28 ps
   of hold: the figures of the sign-off's own extraction on the same
   database. The old extraction had read +8.2 ps. Before the swaps, the
