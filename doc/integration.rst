@@ -21,8 +21,15 @@ the slices' views of the same variant. ``make handoff-frozen`` was run on
 slice run 16 and top run 15b (commit 57d8812), both signed off; its
 manifest is runs/handoff_frozen_manifest.txt. The top's SPEF is the
 router's extraction, which the ECO stage's one via move (a port buffer of
-``scan_out[8]``) does not change in its pins. ``make handoff-eco`` has not
-been run, since no ECO slice exists.
+``scan_out[8]``) does not change in its pins. ``make handoff-eco`` was run
+on slice ECO trial 13 (qar_slice-eco signed off) and the frozen top of run
+15b (commit 35f1a65); its manifest is runs/handoff_eco_manifest.txt. The
+ECO changes the slice alone: its outline, pins, pin order and macro
+placement are those of the frozen slice, and the top's netlist, placement,
+wires and SPEF stay as they are, so the top's views of the ECO variant
+differ from the frozen ones only through the slice's timing views. The
+ECO slice's record-update loop keeps +2.0 ps of setup at SS, where the
+frozen slice kept +72.5 ps.
 
 2. Views
 ========

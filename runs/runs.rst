@@ -101,3 +101,8 @@ left, the two it cleared included (runs/qar_top_route.rst, section 14). Run
 15b is run 15's route taken again through the ECO stage with the port
 buffer step and the hold sessions' new reading order (section 15 there); its
 sign-off DRC column is the kit deck's.
+
+The slice ECO of the replace rule is not in this table: its trials 1 to 13
+are in runs/qar_slice_eco.rst. Trial 13 (commit cfde80d) is the signed-off
+ECO slice, and the top with it was signed off as qar_top-eco at commit
+35f1a65, on the frozen top's route of run 15b.

@@ -42,3 +42,18 @@ qar_top,setup_slack_ns,0.004593
 qar_top,synth_cells,24060
 qar_top,timed_endpoints,24477
 qar_top,wire_length_um,520252
+qar_top-eco,bench_events_per_cycle,1
+qar_top-eco,bench_legs_per_cycle,1
+qar_top-eco,cell_area_um2,4647.87
+qar_top-eco,core_area_um2,106417
+qar_top-eco,die_area_um2,106716
+qar_top-eco,excepted_endpoints,1500
+qar_top-eco,exceptions,15
+qar_top-eco,hold_slack_ns,0.002174
+qar_top-eco,max_delays_ns,1.111
+qar_top-eco,period_ns,1.111
+qar_top-eco,power_mw,444.639
+qar_top-eco,setup_slack_ns,0.004593
+qar_top-eco,synth_cells,24060
+qar_top-eco,timed_endpoints,24477
+qar_top-eco,wire_length_um,520252

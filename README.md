@@ -17,9 +17,10 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-The frozen design is signed off at both levels; the ECO of the replace rule
-is not, and release 1.0 is not made. `make signoff` has not been run from an
-empty build folder at one commit.
+The frozen design is signed off at both levels, and so is the ECO of the
+replace rule (`qar_slice-eco` and `qar_top-eco`). Release 1.0 is not made:
+`make signoff` has not been run from an empty build folder at one commit,
+and `signoff run --release` has not been run.
 
 Closed:
 
@@ -40,9 +41,30 @@ Closed:
 - `make handoff-frozen` builds the frozen design's hand-off views of both
   levels (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
   SDC of each mode); doc/integration.rst gives what chip integration needs.
+- The ECO of the replace rule: its specification (section 5.10), interface
+  (section 9), review (design review, section 5), RTL, model and test
+  patches are under eco/. `make eco-slice` builds the changed registers'
+  cones from the patched RTL's synthesis into the frozen routed slice:
+  389 cone cells and 12 buffers added, 264 frozen cells removed, none
+  moved; each frozen net that a cone reuses by value is proved equal by
+  ABC's SAT solver first (15 of 238 nominated matches refuted). Every net
+  is routed again along its frozen wire, since a route with the other
+  frozen wires held stood still (trials 5 to 9). Slice ECO trial 13
+  (commit cfde80d) gives SIGNOFF PASS as `qar_slice-eco`, 29 checks, setup
+  +2.0 ps at SS, hold +6.1 ps at FF (runs/qar_slice_eco_signoff_trial13.txt,
+  run record runs/qar_slice_eco.rst, section 5). The top with that slice
+  gives SIGNOFF PASS as `qar_top-eco` (commit 35f1a65), 30 checks, setup
+  +4.6 ps at SS, hold +2.2 ps at FF, power 444.6 mW
+  (runs/qar_top_signoff_eco_trial13.txt); its database is the frozen
+  top's, read again with the ECO slice's abstract, and its frozen check
+  passes 27 of 27 items. Flat timing with the ECO slice at all eight
+  placements passes: func SS +2.0 ps, func FF +2.2 ps
+  (runs/flat_timing_eco_trial13.txt).
+- `make handoff-eco` builds the ECO's hand-off views of both levels, 18
+  files (runs/handoff_eco_manifest.txt, commit 35f1a65).
 - CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
-  57d8812, 9610956 and a498857 (run at four threads in place of the
-  committed eight).
+  57d8812, 9610956, a498857 and b811902 (run at four threads in place of
+  the committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
   eight review cases); design review, section 4.
@@ -58,29 +80,16 @@ Closed:
 
 Open:
 
-- The ECO of the replace rule: its specification (section 5.10), interface
-  (section 9), review (design review, section 5), RTL, model and test
-  patches are under eco/. `make eco-slice` places 379 new cells on the
-  frozen routed slice (269 frozen cells removed) and, in trial 10, routed
-  every net again along its frozen wire to 0 markers; a route with the
-  other frozen wires held fixed stood still at 15 to 40 markers (trials 5
-  to 9). Its sign-off (runs/qar_slice_eco_signoff_trial10.txt) passes
-  routing, drc, lvs, grid, frozen, slack (setup +0.1 ps, hold +5.1 ps) and
-  the bench, and fails equivalence: moving the frozen root's loads onto
-  the new output also moved a new cell's input, which left a combinational
-  loop and 4 registers and 6 macro inputs that differ from the patched RTL
-  (runs/qar_slice_eco.rst, section 4). The move is mended; the placement
-  step then has no loop among the new cells, and the route and sign-off
-  have not been run again. Flat timing with that slice passes
-  (runs/flat_timing_eco_trial10.txt), but the slice is wrong, so
-  `qar_top-eco` and `make handoff-eco` have not been run; signoff/pending
-  lists this.
 - F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
   700 ps for the operations, 514 ps for the results and 354 ps for the
   reset; the slice still carries 667, 517 and 443 ps, since changing them
   rebuilds both levels. The pin table, with each group's flat slack at all
   eight placements, is runs/slice_pins_run15.txt.
-- Release 1.0 and `make signoff` from an empty build folder.
+- Release 1.0: `make signoff` from an empty build folder in a fresh clone,
+  then `signoff run --release` on each configuration; neither has been run
+  (signoff/pending). The four configurations' SIGNOFF PASS above come
+  from the working build folder, stage by stage. The ECO sign-off runs
+  wrote their figures to runs/signoff.csv; no run has yet compared them.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -109,9 +118,12 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO of the replace rule | SIGNOFF PASS as qar_slice-eco and qar_top-eco | qar_slice-eco SIGNOFF FAIL, 21 checks passed: equiv, rtl, structure, constrained, gatesim, power, ir (a loop that the load move left) and electrical (one pin, 24.0 fF against 23.04) fail; qar_top-eco not run | 0b9885e, slice ECO trial 10, `signoff run` | open (pending) |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | a498857, `.ci/run` | met |
-| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: not built | 57d8812, `make handoff-frozen` | open (ECO) |
+| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +2.0 ps, hold +6.1 ps; cells_added 401 (goal at most 500), nets_rerouted 10,530 (at most 13,500), cells_moved 0 | cfde80d, slice ECO trial 13, `signoff run` | met |
+| ECO record-update loop at SS | spend at most the +50 ps reserve | +2.0 ps left | cfde80d, slice ECO trial 13 | met (reserve spent) |
+| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 30 checks; setup +4.6 ps, hold +2.2 ps; frozen 27 of 27 items | 35f1a65, top with slice ECO trial 13, `signoff run` | met |
+| Flat timing with the ECO slice | no violation, none across the level boundary | setup +2.0 ps (func SS), hold +2.2 ps (func FF), shift +588.6 ps and +2.3 ps | cfde80d, slice ECO trial 13, `make flat-timing` with the ECO slice (the steps of `make eco-flat-timing`) | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | b811902, `.ci/run` | met |
+| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco` | met |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
 | Release 1.0 | `signoff run --release` on every configuration | not run | | open |
 
@@ -126,13 +138,19 @@ is 26,357 cells after placement in run 15 (estimate 17,000).
 
 ## Weaknesses
 
-- The slice ECO's cone matches nets by their values under random
-  patterns, without proof; whether any such match is wrong is not known
-  until the ECO's equivalence check passes or names one. Its route rebuilds every wire of the slice, since a route with the other
-  frozen wires held did not converge, and the router does not route, in a
-  later call of the same session, a net that was held when it first read
-  the design (DRT-0218). The ECO spent the record-update loop's reserve
-  (+3.0 ps left in its own timing).
+- The slice ECO's route rebuilds every wire of the slice, since a route
+  with the other frozen wires held did not converge, and the router does
+  not route, in a later call of the same session, a net that was held when
+  it first read the design (DRT-0218). The ECO spent the record-update
+  loop's reserve (+2.0 ps left at SS), so a later change on that loop has
+  no margin. Its buffer rule (a frozen driver near its capacitance limit,
+  or a logic cell with 8 new loads or more) was set from trial 12's two
+  failing nets, not derived.
+- Trial 12 showed that the ECO's extraction, in a session of its own,
+  counted vias at 0 ohm, 11.7 ps better than sign-off; it now takes the
+  kit's via resistances and matched sign-off on that route. The frozen
+  stages extract in sessions that load the kit's RC settings first; their
+  own figures were not compared with sign-off's in this way.
 - The top's hold margin is small: +2.2 ps at FF at sign-off, and the
   `scan_out[8]` fix rests on one hand-placed via move, which the sign-off
   DRC and LVS runs passed.
