@@ -305,3 +305,10 @@ recorded as the qar_slice-eco rows of runs/signoff.csv. With the refuted
 matches out of the cone, equiv and rtl pass, which settles the inference
 above. The layout picture,
 runs/qar_slice_eco_route.png, is trial 13's.
+
+Both ECO configurations were run again at commit d9f295b without
+``--record``, so that the record check compares with runs/signoff.csv:
+qar_slice-eco SIGNOFF PASS with 30 checks, record 16 of 16, and
+qar_top-eco SIGNOFF PASS with 31 checks, record 17 of 17
+(runs/qar_slice_eco_signoff_trial13_compare.txt,
+runs/qar_top_signoff_eco_trial13_compare.txt).

@@ -59,12 +59,15 @@ Closed:
   top's, read again with the ECO slice's abstract, and its frozen check
   passes 27 of 27 items. Flat timing with the ECO slice at all eight
   placements passes: func SS +2.0 ps, func FF +2.2 ps
-  (runs/flat_timing_eco_trial13.txt).
+  (runs/flat_timing_eco_trial13.txt). Both ECO configurations were run
+  again at commit d9f295b with the record check comparing: SIGNOFF PASS,
+  record 16 of 16 and 17 of 17 (runs/qar_slice_eco_signoff_trial13_compare.txt
+  and runs/qar_top_signoff_eco_trial13_compare.txt).
 - `make handoff-eco` builds the ECO's hand-off views of both levels, 18
   files (runs/handoff_eco_manifest.txt, commit 35f1a65).
 - CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
-  57d8812, 9610956, a498857 and b811902 (run at four threads in place of
-  the committed eight).
+  57d8812, 9610956, a498857, b811902 and d9f295b (run at four threads in
+  place of the committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
   eight review cases); design review, section 4.
@@ -88,8 +91,7 @@ Open:
 - Release 1.0: `make signoff` from an empty build folder in a fresh clone,
   then `signoff run --release` on each configuration; neither has been run
   (signoff/pending). The four configurations' SIGNOFF PASS above come
-  from the working build folder, stage by stage. The ECO sign-off runs
-  wrote their figures to runs/signoff.csv; no run has yet compared them.
+  from the working build folder, stage by stage.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -118,11 +120,11 @@ Each figure names the commit and the run that produced it.
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
 | Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +2.0 ps, hold +6.1 ps; cells_added 401 (goal at most 500), nets_rerouted 10,530 (at most 13,500), cells_moved 0 | cfde80d, slice ECO trial 13, `signoff run` | met |
+| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +2.0 ps, hold +6.1 ps; cells_added 401 (goal at most 500), nets_rerouted 10,530 (at most 13,500), cells_moved 0; record compared 16 of 16 at d9f295b | cfde80d, slice ECO trial 13, `signoff run` | met |
 | ECO record-update loop at SS | spend at most the +50 ps reserve | +2.0 ps left | cfde80d, slice ECO trial 13 | met (reserve spent) |
-| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 30 checks; setup +4.6 ps, hold +2.2 ps; frozen 27 of 27 items | 35f1a65, top with slice ECO trial 13, `signoff run` | met |
+| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 30 checks; setup +4.6 ps, hold +2.2 ps; frozen 27 of 27 items; record compared 17 of 17 at d9f295b | 35f1a65, top with slice ECO trial 13, `signoff run` | met |
 | Flat timing with the ECO slice | no violation, none across the level boundary | setup +2.0 ps (func SS), hold +2.2 ps (func FF), shift +588.6 ps and +2.3 ps | cfde80d, slice ECO trial 13, `make flat-timing` with the ECO slice (the steps of `make eco-flat-timing`) | met |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | b811902, `.ci/run` | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | d9f295b, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco` | met |
 | `make signoff` from an empty build folder | pass, record compared | not run | | open |
 | Release 1.0 | `signoff run --release` on every configuration | not run | | open |
