@@ -6,6 +6,7 @@
 SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
+RELEASE ?= 0
 export THREADS
 
 .PHONY: all FORCE
@@ -65,12 +66,13 @@ test-records:
 	done; exit $$failed
 
 # Rebuilds every level to GDS and runs the sign-off command and the own
-# checks. It takes hours and runs outside CI.
+# checks; with RELEASE=1 each configuration's release run follows its own
+# sign-off run. It takes hours and runs outside CI.
 .PHONY: signoff record
 signoff:
-	bash scripts/signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) bash scripts/signoff.sh
 
-# The release bars on each configuration, after make signoff has built and
+# The release bars on each configuration alone, after make signoff has built and
 # signed every level. The tops' levels checks read the slices' runs of make
 # signoff from build/signoff.
 .PHONY: release

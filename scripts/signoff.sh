@@ -3,77 +3,135 @@
 # signoff.sh
 # Full build of both levels, frozen and ECO, and every sign-off check
 # ============================================================================
+# THREADS sets every stage's thread count (the top's router is pinned at
+# its own). RELEASE=1 adds the release bars: each configuration is run again
+# with --release into build/release/NAME once its own sign-off run passed.
+#
+# Work that shares no input runs side by side:
+#   slice layout
+#   then  top layout                 | ECO slice layout, once the top's router
+#                                    |   has passed its memory guard
+#                                    | slice and ECO slice sign-off runs
+#   then  ECO top database, then both top sign-off runs side by side, with
+#         the own checks beside them
+# The ECO slice starts after the top's router because the router's guard
+# asks for more free memory than it leaves beside the ECO's router.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
-mkdir -p build/signoff_all
-summary=build/signoff_all/summary.txt
+release=${RELEASE:-0}
+half=$(( threads > 1 ? threads / 2 : 1 ))
+out=build/signoff_all
+mkdir -p "$out"
+summary=$out/summary.txt
 : > "$summary"
-passed=0
-failed=0
+start_mark=$out/started
+touch "$start_mark"
 
 step() {
   local name=$1
   shift
-  local log=build/signoff_all/${name}.log
+  local log=$out/${name}.log
   echo "== ${name}: $*"
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    printf "%-18s pass  %6d s\n" "$name" $((SECONDS - start)) | tee -a "$summary"
+  local status=0
+  "$@" >"$log" 2>&1 || status=$?
+  # A step's lines go into the summary at once, as steps end side by side
+  local verdict
+  verdict=$(grep -h "^SIGNOFF " "$log" | tail -n 1 | sed "s/^/   ${name}: /")
+  if [ "$status" -eq 0 ]; then
+    printf "%-20s pass  %6d s\n%s" "$name" $((SECONDS - start)) "${verdict:+$verdict
+}" >> "$summary"
   else
-    failed=$((failed + 1))
-    printf "%-18s FAIL  %6d s  %s\n" "$name" $((SECONDS - start)) "$log" | tee -a "$summary"
-    tail -n 15 "$log" | sed 's/^/   | /'
+    printf "%-20s FAIL  %6d s  %s\n%s" "$name" $((SECONDS - start)) "$log" "${verdict:+$verdict
+}" >> "$summary"
+    tail -n 15 "$log" | sed "s/^/   ${name} | /"
   fi
-  grep -h "^SIGNOFF " "$log" | tail -n 1 | sed "s/^/   ${name}: /" | tee -a "$summary"
+  return "$status"
+}
+
+# One configuration's sign-off run, and with RELEASE=1 its release run
+sign() {
+  local name=$1 config=$2 cores=$3
+  if ! step "${name}_signoff" signoff run "signoff/${config}.toml" -j "$cores"; then
+    [ "$release" = 1 ] && printf "%-20s FAIL  %6d s  not run: its sign-off run failed\n" \
+      "${name}_release" 0 >> "$summary"
+    return 1
+  fi
+  if [ "$release" = 1 ]; then
+    step "${name}_release" signoff run "signoff/${config}.toml" --release -j "$cores" \
+      --out "build/release/${config}"
+  fi
 }
 
 # ----------------------------------------------------------------------------
-# Layouts
+# Slice, then the top beside the ECO slice
 # ----------------------------------------------------------------------------
 
-step slice_layout   make slice-final slice-views-route THREADS="$threads"
-step top_layout     make top-final THREADS="$threads"
-# The ECO starts from the frozen slice's routed database, and the top with
-# the ECO slice keeps the frozen top's database
-step eco_layout     make eco-slice eco-top THREADS="$threads"
+step slice_layout make slice-final slice-views-route THREADS="$threads"
+
+step top_layout make top-final THREADS="$threads" &
+top_job=$!
+
+# The top's route log is written from the moment its router starts
+until [ build/qar_top/logs/route.log -nt "$start_mark" ] || ! kill -0 "$top_job" 2>/dev/null; do
+  sleep 20
+done
+
+(
+  # The ECO starts from the frozen slice's routed database. Its stages run
+  # at a lower priority than the top's router.
+  step eco_slice_layout nice -n 5 make eco-slice THREADS="$threads"
+  sign slice qar_slice "$half"
+  sign eco_slice qar_slice-eco "$half"
+) &
+slice_job=$!
+
+wait "$top_job"
+wait "$slice_job"
 
 # ----------------------------------------------------------------------------
-# Sign-off command
+# Tops, and the own checks beside them
 # ----------------------------------------------------------------------------
 
-# The top's levels check reads the slice's run from its default folder. The
-# record check compares with runs/signoff.csv, which make record renews.
-step slice_signoff  signoff run signoff/qar_slice.toml -j "$threads"
-step top_signoff    signoff run signoff/qar_top.toml -j "$threads"
-step eco_slice_signoff signoff run signoff/qar_slice-eco.toml -j "$threads"
-step eco_top_signoff   signoff run signoff/qar_top-eco.toml -j "$threads"
+# The top with the ECO slice keeps the frozen top's database
+step eco_top_layout make eco-top THREADS="$threads"
 
-# ----------------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------------
+# The tops' levels checks read the slices' runs from build/signoff, and the
+# record checks compare with runs/signoff.csv, which make record renews
+sign top qar_top "$half" &
+top_sign_job=$!
+sign eco_top qar_top-eco "$half" &
+eco_top_sign_job=$!
 
-step flat_timing    make flat-timing
-step eco_flat_timing make eco-flat-timing
-step slice_budgets  make slice-budgets
-step scan_slice     make check-scan-slice
-step scan_top       make check-scan-top
-step scan_hop       make check-scan-hop-slice check-scan-hop-top
-step xcheck         make check-xcheck
-step latency        make check-latency
-# The floorplan and threshold voltage checks read the final databases here,
-# where CI reads the placed ones
-finals="CHECK_SLICE_DB=build/qar_slice/final.odb CHECK_TOP_DB=build/qar_top/final.odb"
-step floorplan      make check-floorplan-slice check-floorplan-top $finals
-step vt_share       make check-vt-slice check-vt-top $finals
-step feed_points    make feed-points
-step bad_inputs     make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad
-step record_cases   make test-records
-step eco_cases      make eco-tests eco-tests-frozen
-step handoff        make handoff THREADS="$threads"
+own() {
+  step flat_timing       make flat-timing
+  step eco_flat_timing   make eco-flat-timing
+  step slice_budgets     make slice-budgets
+  step scan_slice        make check-scan-slice
+  step scan_top          make check-scan-top
+  step scan_hop          make check-scan-hop-slice check-scan-hop-top
+  step xcheck            make check-xcheck
+  step latency           make check-latency
+  # The floorplan and threshold voltage checks read the final databases
+  # here, where CI reads the placed ones
+  local finals="CHECK_SLICE_DB=build/qar_slice/final.odb CHECK_TOP_DB=build/qar_top/final.odb"
+  step floorplan         make check-floorplan-slice check-floorplan-top $finals
+  step vt_share          make check-vt-slice check-vt-top $finals
+  step feed_points       make feed-points
+  step bad_inputs        make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad
+  step record_cases      make test-records
+  step eco_cases         make eco-tests eco-tests-frozen
+  step handoff           make handoff THREADS=2
+}
+own
+wait "$top_sign_job"
+wait "$eco_top_sign_job"
 
 echo
+cat "$summary"
+passed=$(grep -c '^[a-z_]* *pass ' "$summary")
+failed=$(grep -c '^[a-z_]* *FAIL ' "$summary")
 echo "${passed} passed, ${failed} failed" | tee -a "$summary"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

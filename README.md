@@ -89,9 +89,9 @@ Open:
   rebuilds both levels. The pin table, with each group's flat slack at all
   eight placements, is runs/slice_pins_run15.txt.
 - Release 1.0: `make signoff` from an empty build folder in a fresh clone,
-  then `signoff run --release` on each configuration; neither has been run
-  (signoff/pending). The four configurations' SIGNOFF PASS above come
-  from the working build folder, stage by stage.
+  then `signoff run --release` on each configuration; neither has
+  finished. The four configurations' SIGNOFF PASS above come from the
+  working build folder, stage by stage. signoff/pending is empty.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -190,7 +190,7 @@ top's router is pinned at twelve and needs 40 GB of free memory to start.
 |---|---|
 | `make slice-final slice-views-route` | the slice from synthesis to GDS and its timing views |
 | `make top-final` | the top from synthesis to GDS |
-| `make signoff` | every level to GDS, the sign-off command on both levels (the record check compares with runs/signoff.csv), and every own check |
+| `make signoff` | every level, frozen and ECO, to GDS, the sign-off command on all four configurations (the record check compares with runs/signoff.csv), every own check and the hand-off views; work without shared inputs runs side by side, and `RELEASE=1` adds each configuration's release run after its sign-off run |
 | `make record` | renews runs/signoff.csv from a sign-off run of each level, after a change that moves the figures |
 | `make flat-timing` | flat timing of both levels in sta, SS and FF, both modes, judging slew and capacitance on every net across the level boundary |
 | `make check-flat-bad` | flat timing's bad-input case, on the routed databases |
