@@ -34,7 +34,7 @@ qar_top,core_area_um2,106417
 qar_top,die_area_um2,106716
 qar_top,excepted_endpoints,1500
 qar_top,exceptions,15
-qar_top,hold_slack_ns,-0.004435
+qar_top,hold_slack_ns,0.002174
 qar_top,max_delays_ns,1.111
 qar_top,period_ns,1.111
 qar_top,power_mw,444.495
