@@ -8,14 +8,22 @@
 # with --release into build/release/NAME once its own sign-off run passed.
 #
 # Work that shares no input runs side by side:
-#   slice layout
-#   then  top layout                 | ECO slice layout, once the top's router
-#                                    |   has passed its memory guard
-#                                    | slice and ECO slice sign-off runs
-#   then  ECO top database, then both top sign-off runs side by side, with
-#         the own checks beside them
+#   slice layout, then
+#   top layout               | ECO slice layout, once the top's router has
+#                            |   passed its memory guard; the ECO's tests,
+#                            |   which build its patched bench tree; the
+#                            |   ECO slice's sign-off runs
+#                            | slice sign-off runs, from the same moment
+#   then, once the top is built:
+#   top sign-off runs        | ECO top database and flat timing, then the
+#                            |   ECO top's sign-off runs
+#                            | own checks of the frozen design
+#   and last the hand-off views.
 # The ECO slice starts after the top's router because the router's guard
-# asks for more free memory than it leaves beside the ECO's router.
+# asks for more free memory than it leaves beside the ECO's router. make
+# writes the ECO's patched RTL and bench tree (build/eco) anew whenever a
+# target of the ECO is made, so nothing that makes one runs while an ECO
+# sign-off run reads that tree.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -66,7 +74,7 @@ sign() {
 }
 
 # ----------------------------------------------------------------------------
-# Slice, then the top beside the ECO slice
+# Slice, then the top beside the ECO slice and the slice sign-off runs
 # ----------------------------------------------------------------------------
 
 step slice_layout make slice-final slice-views-route THREADS="$threads"
@@ -80,34 +88,49 @@ until [ build/qar_top/logs/route.log -nt "$start_mark" ] || ! kill -0 "$top_job"
 done
 
 (
-  # The ECO starts from the frozen slice's routed database. Its stages run
-  # at a lower priority than the top's router.
-  step eco_slice_layout nice -n 5 make eco-slice THREADS="$threads"
-  sign slice qar_slice "$half"
+  # The ECO starts from the frozen slice's routed database. This work runs
+  # at a lower priority than the top's router. The ECO's tests build the
+  # patched bench tree that its sign-off run reads.
+  renice -n 5 -p "$BASHPID" > /dev/null
+  step eco_slice_layout make eco-slice THREADS="$threads"
+  step eco_cases        make eco-tests eco-tests-frozen
   sign eco_slice qar_slice-eco "$half"
+) &
+eco_slice_job=$!
+
+(
+  renice -n 5 -p "$BASHPID" > /dev/null
+  sign slice qar_slice "$half"
 ) &
 slice_job=$!
 
 wait "$top_job"
-wait "$slice_job"
 
 # ----------------------------------------------------------------------------
 # Tops, and the own checks beside them
 # ----------------------------------------------------------------------------
 
-# The top with the ECO slice keeps the frozen top's database
-step eco_top_layout make eco-top THREADS="$threads"
-
 # The tops' levels checks read the slices' runs from build/signoff, and the
 # record checks compare with runs/signoff.csv, which make record renews
-sign top qar_top "$half" &
+(
+  wait_for() { while kill -0 "$1" 2>/dev/null; do sleep 20; done; }
+  wait_for "$slice_job"
+  sign top qar_top "$half"
+) &
 top_sign_job=$!
-sign eco_top qar_top-eco "$half" &
-eco_top_sign_job=$!
+
+(
+  wait_for() { while kill -0 "$1" 2>/dev/null; do sleep 20; done; }
+  wait_for "$eco_slice_job"
+  # The top with the ECO slice keeps the frozen top's database
+  step eco_top_layout  make eco-top THREADS="$threads"
+  step eco_flat_timing make eco-flat-timing
+  sign eco_top qar_top-eco "$half"
+) &
+eco_top_job=$!
 
 own() {
   step flat_timing       make flat-timing
-  step eco_flat_timing   make eco-flat-timing
   step slice_budgets     make slice-budgets
   step scan_slice        make check-scan-slice
   step scan_top          make check-scan-top
@@ -122,12 +145,15 @@ own() {
   step feed_points       make feed-points
   step bad_inputs        make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad
   step record_cases      make test-records
-  step eco_cases         make eco-tests eco-tests-frozen
-  step handoff           make handoff THREADS=2
 }
 own
+wait "$slice_job"
+wait "$eco_slice_job"
 wait "$top_sign_job"
-wait "$eco_top_sign_job"
+wait "$eco_top_job"
+
+# The hand-off views of both designs, once no sign-off run reads the tree
+step handoff make handoff THREADS="$threads"
 
 echo
 cat "$summary"
