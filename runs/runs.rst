@@ -106,3 +106,7 @@ The slice ECO of the replace rule is not in this table: its trials 1 to 13
 are in runs/qar_slice_eco.rst. Trial 13 (commit cfde80d) is the signed-off
 ECO slice, and the top with it was signed off as qar_top-eco at commit
 35f1a65, on the frozen top's route of run 15b.
+
+Release 1.0 rebuilt every layout in a fresh clone from an empty build
+folder; its runs are in runs/release_1.0.rst. Each layout repeated the
+signed-off one of the working build folder.
