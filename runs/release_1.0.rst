@@ -56,8 +56,7 @@ Run B, commit 8cae77d, in the same clone and build folder, started once
 the top's layout step had ended. Commit 8cae77d changes scripts/signoff.sh
 alone, which is an input of no flow stage, so every layout stage found its
 inputs' content unchanged and was not redone: the layouts that run B signs
-are the ones that run A built from the empty folder. Its summary as it stood at 13:00 UTC, with the release runs of qar_top and
-qar_top-eco and the hand-off step still going::
+are the ones that run A built from the empty folder. It ended at 13:43 UTC with exit status 0. Its summary (build/signoff_all/summary.txt as written)::
 
   slice_layout         pass       0 s
   top_layout           pass       1 s
@@ -89,6 +88,19 @@ qar_top-eco and the hand-off step still going::
      top_signoff: SIGNOFF PASS qar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   eco_top_signoff      pass    2583 s
      eco_top_signoff: SIGNOFF PASS qar_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+  top_release          pass    2464 s
+     top_release: SIGNOFF PASS qar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  eco_top_release      pass    2368 s
+     eco_top_release: SIGNOFF PASS qar_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+  handoff              pass     216 s
+  27 passed, 0 failed
+
+Every sign-off run compared with runs/signoff.csv: record 16 of 16 items at
+each slice configuration, 17 of 17 at each top. The release runs
+(``signoff run --release``, into build/release/NAME) gave the same verdicts
+as the sign-off runs: qar_slice 29 checks, qar_top 30, qar_slice-eco 30 and
+qar_top-eco 31. The tops' drc checks took 2,717 s and 2,574 s at six
+threads each, side by side.
 
 2. Repeatability
 ================
@@ -115,7 +127,18 @@ working build folder, stage by stage:
   slice, func SS +2.0 ps and the rest as before: the figures of
   runs/flat_timing_run15b.txt and runs/flat_timing_eco_trial13.txt.
 
-3. Memory
+3. Hand-off Views
+=================
+
+The hand-off step built both designs' views (build/handoff/frozen and
+build/handoff/eco, 18 files each). Against the manifests in runs/, built in
+the working build folder, 14 of each design's 18 files have equal SHA-256
+sums: every LEF, Liberty view, netlist and SDC. The SPEF files differ only
+in their ``*DATE`` line. The GDS files have the same sizes and differ in
+1,074 to 1,744 bytes; their geometry was not compared, and the differing
+bytes were not decoded.
+
+4. Memory
 =========
 
 The top's router started with 46.4 GB available and peaked at 23.8 GB

@@ -17,18 +17,18 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-The frozen design is signed off at both levels, and so is the ECO of the
-replace rule (`qar_slice-eco` and `qar_top-eco`). Release 1.0 is being
-made in a fresh clone whose build folder began empty
-(runs/release_1.0.rst): `make signoff THREADS=12 RELEASE=1` at commit
-6b935de rebuilt every layout, frozen and ECO, each repeating the signed-off
-one; that run's ECO slice sign-off failed on a fault of the script (the
-ECO's bench tree was built after it), fixed in commit 8cae77d. At 8cae77d,
-in the same build folder, all four configurations give SIGNOFF PASS with
-the record check comparing, every own step passes, and `signoff run
---release` passes on `qar_slice` and `qar_slice-eco`; the release runs of
-the two tops and the hand-off step were still going when this was
-written.
+Release 1.0 is commit 8cae77d (tag `release-1.0`). The frozen design and
+the ECO of the replace rule are signed off at both levels. In a fresh
+clone whose build folder began empty, `make signoff THREADS=12 RELEASE=1`
+at commit 6b935de rebuilt every layout, frozen and ECO, each repeating the
+signed-off one; that run's ECO slice sign-off failed on a fault of the
+script (the ECO's bench tree was built after it), fixed in 8cae77d. At
+8cae77d, in the same build folder, `make signoff THREADS=12 RELEASE=1`
+passed 27 of 27 steps: SIGNOFF PASS on `qar_slice`, `qar_top`,
+`qar_slice-eco` and `qar_top-eco` with the record check comparing, and
+again with `signoff run --release` on each, every own check, and the
+hand-off views of both designs (runs/release_1.0.rst). signoff/pending is
+empty. F1 of the closure is open.
 
 Closed:
 
@@ -100,10 +100,9 @@ Open:
   reset; the slice still carries 667, 517 and 443 ps, since changing them
   rebuilds both levels. The pin table, with each group's flat slack at all
   eight placements, is runs/slice_pins_run15.txt.
-- Release 1.0: the release runs of `qar_top` and `qar_top-eco` had not
-  ended when this was written. `make signoff` at 8cae77d ran in a build
-  folder that began empty at 6b935de, whose layouts it found up to date
-  (8cae77d changes no flow input). signoff/pending is empty.
+- Release 1.0's passing `make signoff` (8cae77d) ran in a build folder that
+  began empty at 6b935de and found its layouts up to date (8cae77d changes
+  no flow input); no single `make signoff` has passed from an empty folder.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -138,8 +137,8 @@ Each figure names the commit and the run that produced it.
 | Flat timing with the ECO slice | no violation, none across the level boundary | setup +2.0 ps (func SS), hold +2.2 ps (func FF), shift +588.6 ps and +2.3 ps | cfde80d, slice ECO trial 13, `make flat-timing` with the ECO slice (the steps of `make eco-flat-timing`) | met |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 8cae77d, `.ci/run` | met |
 | Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco` | met |
-| `make signoff` from an empty build folder | pass, record compared | layouts rebuilt from empty at 6b935de; at 8cae77d four SIGNOFF PASS (record check 16 of 16 at each slice, 17 of 17 at each top) and every own check passes; hand-off step running | 6b935de and 8cae77d, release runs A and B (runs/release_1.0.rst) | met, with the script fix between |
-| Release 1.0 | `signoff run --release` on every configuration | SIGNOFF PASS on qar_slice and qar_slice-eco; tops running | 8cae77d, release run B | open |
+| `make signoff` from an empty build folder | pass, record compared | layouts rebuilt from empty at 6b935de (run A: ECO slice sign-off failed on the script fault); at 8cae77d 27 of 27 steps pass, four SIGNOFF PASS (record 16 of 16 at each slice, 17 of 17 at each top) | 6b935de and 8cae77d, release runs A and B (runs/release_1.0.rst) | met, with the script fix between the two runs |
+| Release 1.0 | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 8cae77d, release run B | met |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
