@@ -109,4 +109,6 @@ ECO slice, and the top with it was signed off as qar_top-eco at commit
 
 Release 1.0 rebuilt every layout in a fresh clone from an empty build
 folder; its runs are in runs/release_1.0.rst. Each layout repeated the
-signed-off one of the working build folder.
+signed-off one of the working build folder. Run C, at commit 66ff1f6, is
+the release run: one ``make signoff`` from the empty folder that passed
+every step.

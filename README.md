@@ -17,18 +17,16 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-Release 1.0 is commit 8cae77d (tag `release-1.0`). The frozen design and
+Release 1.0 is commit 66ff1f6 (tag `release-1.0`). The frozen design and
 the ECO of the replace rule are signed off at both levels. In a fresh
 clone whose build folder began empty, `make signoff THREADS=12 RELEASE=1`
-at commit 6b935de rebuilt every layout, frozen and ECO, each repeating the
-signed-off one; that run's ECO slice sign-off failed on a fault of the
-script (the ECO's bench tree was built after it), fixed in 8cae77d. At
-8cae77d, in the same build folder, `make signoff THREADS=12 RELEASE=1`
-passed 27 of 27 steps: SIGNOFF PASS on `qar_slice`, `qar_top`,
-`qar_slice-eco` and `qar_top-eco` with the record check comparing, and
-again with `signoff run --release` on each, every own check, and the
-hand-off views of both designs (runs/release_1.0.rst). signoff/pending is
-empty. F1 of the closure is open.
+at 66ff1f6 (run C) rebuilt every layout, frozen and ECO, to GDS, each
+repeating the signed-off one, and passed 27 of 27 steps in 5 h 2 min:
+SIGNOFF PASS on `qar_slice`, `qar_top`, `qar_slice-eco` and `qar_top-eco`
+with the record check comparing, again with `signoff run --release` on
+each, every own check, and the hand-off views of both designs
+(runs/release_1.0.rst, section 1). signoff/pending is empty. F1 of the
+closure is open.
 
 Closed:
 
@@ -74,7 +72,7 @@ Closed:
 - `make handoff-eco` builds the ECO's hand-off views of both levels, 18
   files (runs/handoff_eco_manifest.txt, commit 35f1a65).
 - CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
-  57d8812, 9610956, a498857, b811902, d9f295b and 8cae77d (run at four threads in
+  57d8812, 9610956, a498857, b811902, d9f295b, 8cae77d and 66ff1f6 (run at four threads in
   place of the committed eight).
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (`make test-records`: C6, C7 and
@@ -100,9 +98,6 @@ Open:
   reset; the slice still carries 667, 517 and 443 ps, since changing them
   rebuilds both levels. The pin table, with each group's flat slack at all
   eight placements, is runs/slice_pins_run15.txt.
-- Release 1.0's passing `make signoff` (8cae77d) ran in a build folder that
-  began empty at 6b935de and found its layouts up to date (8cae77d changes
-  no flow input); no single `make signoff` has passed from an empty folder.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -135,10 +130,10 @@ Each figure names the commit and the run that produced it.
 | ECO record-update loop at SS | spend at most the +50 ps reserve | +2.0 ps left | cfde80d, slice ECO trial 13 | met (reserve spent) |
 | ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 30 checks; setup +4.6 ps, hold +2.2 ps; frozen 27 of 27 items; record compared 17 of 17 at d9f295b | 35f1a65, top with slice ECO trial 13, `signoff run` | met |
 | Flat timing with the ECO slice | no violation, none across the level boundary | setup +2.0 ps (func SS), hold +2.2 ps (func FF), shift +588.6 ps and +2.3 ps | cfde80d, slice ECO trial 13, `make flat-timing` with the ECO slice (the steps of `make eco-flat-timing`) | met |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 8cae77d, `.ci/run` | met |
-| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco` | met |
-| `make signoff` from an empty build folder | pass, record compared | layouts rebuilt from empty at 6b935de (run A: ECO slice sign-off failed on the script fault); at 8cae77d 27 of 27 steps pass, four SIGNOFF PASS (record 16 of 16 at each slice, 17 of 17 at each top) | 6b935de and 8cae77d, release runs A and B (runs/release_1.0.rst) | met, with the script fix between the two runs |
-| Release 1.0 | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 8cae77d, release run B | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 66ff1f6, `.ci/run` | met |
+| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco`; rebuilt by release run C at 66ff1f6 (14 of 18 files equal by SHA-256, SPEF by all but the date line, GDS by geometry with `scripts/gds_same.py`) | met |
+| `make signoff` from an empty build folder | pass, record compared | 27 of 27 steps, four SIGNOFF PASS (record 16 of 16 at each slice, 17 of 17 at each top), every layout rebuilt and equal to the signed-off one | 66ff1f6, release run C (runs/release_1.0.rst) | met |
+| Release 1.0 | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 66ff1f6, release run C | met |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
