@@ -141,7 +141,10 @@ module qar_leg_queue (
 
   assign in_flight = {1'b0, leg_mid_valid} + {1'b0, leg_in_valid} + {1'b0, leg_ready};
 
-  always_ff @(posedge clk) begin
+  // The clear is asynchronous because the core reset falls with rst_n, and
+  // a synchronous clear would still admit a registration at the first edge
+  // in reset, which the reset of leg_in then loses.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leg_ready <= 1'b0;
     end else begin

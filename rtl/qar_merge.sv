@@ -21,8 +21,9 @@ module qar_merge (
   logic [159:0] merge_data;
 
   // No reset here. The slices clear their outputs one edge after the core
-  // reset asserts, and pos_out stays in reset longer than a stale result
-  // takes to pass this register.
+  // reset asserts. When rst_n is low across at least one rising edge of clk,
+  // pos_out stays in reset longer than a stale result takes to pass this
+  // register. A shorter pulse can let such a result leave after reset.
   always_ff @(posedge clk) begin
     merge_valid <= lower_valid | upper_valid;
     merge_data  <= lower_data | upper_data;

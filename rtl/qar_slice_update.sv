@@ -425,10 +425,11 @@ module qar_slice_update (
   logic [71:0] pend_fresh;
   logic [71:0] pend_next;
 
-  assign pend_kept = ~(pend_match & (op_ack
-                                   | fill_cancel
-                                   | (~pend_reject & op_reject)
-                                   | (pend_reject & op_register)));
+  // A reject claim in PEND is emptied only by the registration of its
+  // version or by a claim of it. An ack, fill or cancel of that version that
+  // is no claim leaves it as it is.
+  assign pend_kept = ~(pend_match & ((~pend_reject & (op_ack | fill_cancel | op_reject))
+                                   | (pend_reject & (op_register | claim))));
 
   logic [63:0] mask_kept;
 

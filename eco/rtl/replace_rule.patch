@@ -88,7 +88,7 @@
  
    // PEND
    logic        pend_kept;
-@@ -597,6 +614,12 @@
+@@ -598,6 +615,12 @@
                                         | ({16{report_pend}} & pend_size)
                                         | ({16{report_repl}} & repl_size));
  
