@@ -55,16 +55,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Operations from dispatch
-set_input_delay {*}$core -max 667 [get_ports {op_ev_valid op_ev_data[*] op_leg_valid op_leg_data[*]}]
-set_input_delay {*}$core -min 0   [get_ports {op_ev_valid op_ev_data[*] op_leg_valid op_leg_data[*]}]
+set_input_delay {*}$core -max 700 [get_ports {op_ev_valid op_ev_data[*] op_leg_valid op_leg_data[*]}]
+set_input_delay {*}$core -min -17 [get_ports {op_ev_valid op_ev_data[*] op_leg_valid op_leg_data[*]}]
 
 # Reset from the spine's register
-set_input_delay {*}$core -max 443 [get_ports rst_n]
-set_input_delay {*}$core -min -23 [get_ports rst_n]
+set_input_delay {*}$core -max 354 [get_ports rst_n]
+set_input_delay {*}$core -min 0   [get_ports rst_n]
 
 # Results to the column merge
-set_output_delay {*}$core -max 517 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core -min -32 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -max 514 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -min -38 [get_ports {res_valid res_data[*]}]
 
 # ----------------------------------------------------------------------------
 # clk: scan

@@ -51,26 +51,23 @@ load_ff   = 10
 
 # Budgets of the func mode by interface, measured on the routed top at all
 # eight placements (make slice-budgets). Each leaves the top and the slice
-# equal margins in the worst placement. The reset and the results follow
-# that derivation. Operations keep 667 ps: at slice 3 flat timing read 211 ps
-# less slack than the top with the slice's view, which puts the top's use up
-# to about 671 ps, so the derived 613 ps would not hold.
+# equal margins in the worst placement.
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.023, 0.443]
+input_ns  = [0.0, 0.354]
 
 [[timing.port]]
 name      = "res_*"
 modes     = ["func"]
-output_ns = [-0.032, 0.517]
+output_ns = [-0.038, 0.514]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "op_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.667]
+input_ns  = [-0.017, 0.700]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
