@@ -81,8 +81,10 @@ set_output_delay {*}$config -min 0    $config_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# The raw resets reach only the asynchronous pins of their synchronizers and
-# assert at any time, so hold is cut and the delay is bounded to one cycle.
+# The raw resets reach only the asynchronous pins of their synchronizers
+# and, through the core synchronizer's clear, the asynchronous clear of
+# leg_ready. They assert at any time, so hold is cut and the delay is bounded
+# to one cycle.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Asynchronous assertion, removal judged by the synchronizer
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
