@@ -103,11 +103,12 @@ chain lengths are in the flow's ``reports/scan_chains.rpt``. The scan ports
 carry nothing while ``scan_en`` is low, and ``scan_en`` is also the clock
 gates' test enable.
 
-The top has twelve chains. Chains 0 to 10 are on ``clk`` and pass through
-the slices' chains from slice to slice; chain 11 holds the ``cfg_clk`` flops
-alone. ``make check-scan-top`` shifts every chain of the final netlist.
-The port buffer of ``scan_out[8]`` is a hold buffer (HB2xp67), since chain 8
-ends on an early-clocked position flop (runs/qar_top_route.rst, section 15).
+The top has twelve chains. Chains 0 to 7 pass through the slices' chains
+from slice to slice, chains 8 to 10 hold the top's own ``clk`` flops, and
+chain 11 holds the ``cfg_clk`` flops alone. ``make check-scan-top`` shifts
+every chain of the final netlist. The port buffer of ``scan_out[8]`` is a
+hold buffer (HB2xp67), since chain 8 ends on an early-clocked position flop
+(runs/qar_top_route.rst, section 15).
 
 Top ports and budgets
 ---------------------

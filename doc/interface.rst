@@ -95,7 +95,9 @@ Bits        Field     Meaning
 [151:126]   match     the event's match identifier
 [158:152]   state     the record's state bits [254:248] after the update
                       (specification, section 3.1)
-[159]       new       the record was empty before the event
+[159]       new       the record had not been written since reset
+                      (Specification, section 3.3). A record whose slots
+                      were all emptied by events is not new
 =========== ========= ========================================================
 
 The result codes are given below. The rules that produce them are in section
@@ -120,8 +122,9 @@ Code Name        Meaning
 ===============
 
 A registration is taken at a rising edge of ``clk`` at which ``leg_valid`` and
-``leg_ready`` are both high. ``leg_data`` must be stable while ``leg_valid``
-is high and ``leg_ready`` is low. Registrations produce no position update.
+``leg_ready`` are both high. ``leg_valid`` may fall before its registration
+is taken. ``leg_data`` must be stable while ``leg_valid`` is high and
+``leg_ready`` is low. Registrations produce no position update.
 
 =========== ========= ========================================================
 Bits        Field     Meaning
@@ -145,10 +148,12 @@ has taken it, and a leg must not be sent to the exchange before then. A
 history in which the record cannot remember a rejected version produces an
 update with result LOST and a REJECT_LOST exception record.
 
-``leg_ready`` is a registered output. It is low while the core is in reset,
-and it falls only when the queue could not store a registration taken in the
-next cycles. Under the sustained workload of one event and one registration
-for another slice in every cycle it stays high.
+``leg_ready`` is a registered output. It is low while the core is in reset.
+Outside reset, at each rising edge of ``clk`` it is set high when the
+registrations in the queue, in ``leg_in`` and in ``leg_mid`` (Specification,
+section 7.2), with one more while ``leg_ready`` is high, number seven or
+fewer, and low otherwise. Under the sustained workload of one event and one
+registration for another slice in every cycle it stays high.
 
 5. Exception Record
 ===================
@@ -175,11 +180,15 @@ Code Name           Fields
 Bits [3:0] hold the code. Bits that a layout does not name are 0. A count
 saturates at 2^28 - 1.
 
-The exception queue holds 16 records. A record that finds it full is dropped
-and counted in EXC_DROPS. At most one record enters the queue in a cycle. When
-one cycle produces several, the first in the order sequence check, event
-dispatch, registration dispatch, position update is queued and the others are
-dropped and counted. A REJECT_LOST record is made from the reject's position
+The exception queue holds 16 records. The record of an event or a
+registration taken at edge 0 enters the queue at edge 5, and a REJECT_LOST
+record at edge 13 of its reject. ``exc_valid`` rises at that edge when the
+queue was empty. A record that finds the queue full is dropped and counted in
+EXC_DROPS. A record that leaves the queue at the same edge does not make room
+for it. At most one record enters the queue in a cycle. When one cycle
+produces several, the first in the order sequence check, event dispatch,
+registration dispatch, position update is queued and the others are dropped
+and counted. A REJECT_LOST record is made from the reject's position
 update. It competes with the records of the event taken eight cycles after
 the reject, and comes last among them.
 
@@ -201,8 +210,8 @@ from ``cfg_clk`` registers.
 -------------
 
 Registers are 32 bits wide at word addresses. Address bits [1:0] are ignored.
-An address that is not listed reads as 0 and ignores writes. The map is given
-below.
+An address that is not listed reads as 0 and ignores writes. Bits that a
+register does not name read 0. The map is given below.
 
 ======= ============ ====== ====================================================
 Address Name         Access Function
@@ -223,6 +232,7 @@ Address Name         Access Function
 ======= ============ ====== ====================================================
 
 Counters are 32 bits and wrap. A core reset and a CONTROL write clear them.
+A core reset also sets SEQ_EXPECT to 0.
 
 6.3 Collisions
 --------------
@@ -259,22 +269,29 @@ receiver samples its ``pos_valid`` is 10 cycles. The limit is 12.
 
 The core leaves reset at edge R, the third rising edge of ``clk`` after
 ``rst_n`` rises (``rst_n`` meeting setup at the first). The reset
-synchronizer's output falls with ``rst_n``, and the registers behind it are
-reset at the next rising edge. After the second rising edge of ``clk`` that
-follows the fall of ``rst_n`` (or power-up with ``rst_n`` low), and until edge
-R, ``pos_valid``, ``leg_ready`` and ``exc_valid`` are low, ``exc_data`` is
-zero and events are ignored. An event whose
-``ev_valid`` is high at edge R is taken. ``leg_ready`` is high after edge R, so the first registration can be
-taken at edge R + 1. Position updates already in the pipeline when ``rst_n``
-falls are lost.
+synchronizer's output falls with ``rst_n``. The register of ``leg_ready``
+is cleared by it at once, and the other registers behind it are reset at the
+next rising edge. ``leg_ready`` is therefore low from the fall of ``rst_n``
+(or from power-up with ``rst_n`` low) until edge R. After the second rising
+edge of ``clk`` that follows either, and until edge R, ``pos_valid`` and
+``exc_valid`` are also low, ``exc_data`` is zero and events are ignored.
+An event whose ``ev_valid`` is high at edge R is taken. ``leg_ready`` is high
+after edge R, so the first registration can be taken at edge R + 1.
+``rst_n`` must be low across at least one rising edge of ``clk``. Position
+updates already in the pipeline when ``rst_n`` falls are then lost.
 
 The register port leaves reset at the third rising edge of ``cfg_clk`` after
 ``cfg_rst_n`` rises. A request raised while the core is in reset is held and
 performed after edge R. A core reset alone never performs a request twice and
 never changes ``csr_ack`` or ``csr_rdata``. A register port reset alone lowers
 ``csr_ack`` and ``csr_rdata`` after the second rising edge of ``cfg_clk`` that
-follows the fall of ``cfg_rst_n``, abandons a request in flight (performed at most once),
-and leaves the core and its counters running.
+follows the fall of ``cfg_rst_n``, and leaves the core and its counters
+running. A request that the port sampled before ``cfg_rst_n`` fell is
+performed at most once and never acknowledged. The port takes its next
+request only after ``csr_req`` has been low, so a host that is not reset with
+the port must lower ``csr_req`` after a time-out. A request raised later is
+served once the port has left reset, also one whose ``csr_req`` is already
+high at that edge.
 
 9. Changes for the Replace Rule ECO
 ===================================
@@ -300,9 +317,10 @@ changed field is given below.
 =========== ========= ========================================================
 Bits        Field     Meaning
 =========== ========= ========================================================
-[159]       new or    with bit [154] clear, the record was empty before the
-            carried   event. With bit [154] set, the event is a fill that the
-                      replace rule carried into LIVE and that changed LIVE
+[159]       new or    with bit [154] clear, the record had not been written
+            carried   since reset (section 3). With bit [154] set, the event
+                      is a fill that the replace rule carried into LIVE and
+                      that changed LIVE
 =========== ========= ========================================================
 
 Bit [154] is ``repl_valid`` in the ``state`` field of the same update. The
@@ -311,8 +329,8 @@ value of bit 159 in each case is given below.
 =============================================== ========= ====================
 Case                                            Bit 154   Bit 159
 =============================================== ========= ====================
-record empty before the event                   0         1
-record not empty before the event               0         0
+record not written since reset                  0         1
+record written since reset                      0         0
 fill carried into a registered LIVE whose size  1         1
 on the fill's side was above 0, qty above 0
 fill carried into a claimed LIVE whose deficit  1         1
@@ -322,8 +340,8 @@ every other update, a carry that found LIVE's   1         0
 size at 0 or its deficit at 65,535 included
 =============================================== ========= ====================
 
-The two meanings never meet. A record that was empty before an event holds
-no REPL after it, because the first event on a record claims LIVE or PEND
+The two meanings never meet. A record that had not been written since reset
+holds no REPL after its first event, because the first event on a record claims LIVE or PEND
 and no rule fills REPL from an empty record. A carried fill always leaves
 REPL valid, because it names REPL or claims it.
 
@@ -348,7 +366,7 @@ from what the frozen design gave.
 An update of a carried fill that changed LIVE reaches a receiver built to
 the frozen interface with bit 159 set, bit 154 set and result APPLIED,
 OVERFILL or CLAIMED. Reading bit 159 alone, such a receiver takes the update
-for the first event of a record that was empty, and it would drop what it
+for the first event of a record since reset, and it would drop what it
 holds for the series. The frozen interface never sets bit 159 together with
 bit 154, and a first event never gives ``slot`` REPL or result APPLIED or
 OVERFILL, so a receiver that checks these fields finds the update

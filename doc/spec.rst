@@ -157,12 +157,17 @@ reject claim, that version and the rejects that it remembered are remembered
 by the new claim (section 5.8), and otherwise the new claim remembers none.
 The result is CLAIMED.
 
-A fill or cancel whose version matches no slot, is older than a held version
+A fill or cancel whose version matches no slot, is not newer than every slot
 and finds REPL free claims REPL in the same way, with ``repl_claim`` set and
 ``repl_by`` cleared. Its registration, still on its way or already passed,
 then finds the deficit. REPL is free when it is empty, or when it holds a
 version older than both v and LIVE. A REPL newer than LIVE (or with LIVE
 empty) is still waiting for its ack, so it stays.
+
+An ack, fill or cancel of the version that PEND holds as a reject claim is a
+claim only when that version is newer than the versions in LIVE and REPL.
+Otherwise it leaves PEND as it is and takes no free REPL. An ack then gives
+the result of section 5.4, and a fill or a cancel gives NOMATCH.
 
 5.4 Ack
 -------
@@ -188,10 +193,13 @@ When LIVE is empty, "older than LIVE" is false and REPL counts as newer than
 LIVE. Of two versions exactly 128 apart neither is newer, and "the newer of
 the old LIVE and the old REPL" then keeps REPL. A claimed slot moves with its
 claim bit wherever the rules move it. An ack of the version that PEND holds as
-a reject claim is therefore a claim (5.3), so that its registration still
-fills in its prices and sizes. It empties PEND, and the rejects that the
-reject claim remembered are dropped. Rules that do not name ``repl_by`` leave it unchanged,
-and an emptied slot is written as zeros.
+a reject claim is a claim (5.3) when that version is newer than the versions
+in LIVE and REPL, so that its registration still fills in its prices and
+sizes. Such a claim empties PEND, and the rejects that the reject claim
+remembered are dropped. Any other ack of that version leaves PEND as it is
+and gives STALE when the version is older than LIVE, and NOMATCH otherwise.
+Rules that do not name ``repl_by`` leave it unchanged, and an emptied slot is
+written as zeros.
 
 5.5 Fill and Cancel
 -------------------
@@ -226,7 +234,8 @@ compares its price with the slot's quoted price on its side and sets the
 update's ``price`` bit when they differ. A fill against REPL compares with
 REPL's price only, also when the replace rule carries it into LIVE (section
 5.10.2). The update also reports the record's
-state bits after the event, and whether the record was empty before it, so
+state bits after the event, and whether the record had not been written
+since reset (section 3.3), so
 that claims, pending versions and the displacement of REPL can be seen
 downstream.
 
@@ -234,8 +243,9 @@ For every event, ``slot`` names the slot that the event matched before the
 update (0 for a claim and for a duplicate). ``remaining`` is the size on the
 event's side of the version that the event names, after the update, in the
 slot that then holds it. An ack of PEND therefore reports the size from LIVE.
-``remaining`` is 0 for a duplicate, for a claimed slot, for a version that
-the update removed (a reject) and when no slot holds the version.
+``remaining`` is 0 for a duplicate, for a claimed slot (a reject claim
+included), for a version that the update removed (a reject) and when no slot
+holds the version.
 
 5.6 Reject
 ----------
@@ -901,25 +911,28 @@ Step Operation           Update                     Record after
 and a table of 16 missing ranges, each a first and a last number. It
 classifies every event that is taken, in order, as below.
 
-================================ =============================================
-Case                             Class and effect
-================================ =============================================
-E not valid                      fresh. E becomes seq + 1 and valid
-seq at or above E (serial)       fresh. If seq is above E, the numbers E to
-                                 seq - 1 are missing: a GAP record is made and
-                                 the range is held in a free entry, or, with
-                                 none free, a GAP_UNTRACKED record is made.
-                                 E becomes seq + 1
-seq inside a held range          late. The number leaves its range (below)
-otherwise                        repeat
-================================ =============================================
+====================================== =======================================
+Case                                   Class and effect
+====================================== =======================================
+E not valid                            fresh. E becomes seq + 1 and valid
+seq equal to E or above it (section 4) fresh. If seq is above E, the numbers
+                                       E to seq - 1 are missing: a GAP record
+                                       is made and the range is held in a free
+                                       entry, or, with none free, a
+                                       GAP_UNTRACKED record is made. E becomes
+                                       seq + 1
+seq inside a held range                late. The number leaves its range
+                                       (below)
+otherwise                              repeat
+====================================== =======================================
 
-"Inside" means first at or below seq and seq at or below last, in serial
-arithmetic. Ranges made by ordinary gaps never overlap. Gaps of 2^31 numbers
-or more can make serial ranges overlap, and the lowest entry that holds the
-number then takes it. A late number leaves its range as
-follows. A range of one number is freed. A number at either end moves that
-end inwards. A number inside splits the range in two, the upper part going to
+A number 2^31 from E is not above E and is therefore not fresh. "Inside"
+means first at or below seq and seq at or below last, in serial arithmetic.
+Ranges made by ordinary gaps never overlap. Gaps that together span 2^31
+numbers or more can make serial ranges overlap, and the lowest entry that
+holds the number then takes it. A late number leaves its range as follows.
+A range of one number is freed. A number at either end moves that end
+inwards. A number inside splits the range in two, the upper part going to
 the lowest free entry. With no entry free, the upper part is abandoned and a
 RANGE_LOST record gives its first number and count.
 
@@ -999,8 +1012,10 @@ slice has a result in any cycle.
 ========
 
 ``rst_n`` and ``cfg_rst_n`` each pass a two-stage reset synchronizer
-(``qar_reset_sync``) and are then distributed as synchronous resets. Each
-slice receives a registered copy of the core reset.
+(``qar_reset_sync``) and are then distributed as synchronous resets. The one
+exception is the register of ``leg_ready``, which the core reset clears
+asynchronously, so that no registration is taken at the first edge in reset.
+Each slice receives a registered copy of the core reset.
 
 A core reset (``rst_n`` alone) empties every record (through the valid
 arrays), clears E, the range table, both queues, the pipeline and the
@@ -1011,7 +1026,9 @@ it never performs a request twice and never changes read data that the
 ``cfg_clk`` side is sampling.
 
 A register port reset (``cfg_rst_n`` alone) clears the ``cfg_clk`` side and
-the ``clk``-side handshake registers. The core keeps running and keeps its
+the ``clk``-side handshake registers. The flag that arms the port for its
+next request has no reset, so that a request taken before the reset is not
+performed again while ``csr_req`` stays high. The core keeps running and keeps its
 state and counters. The exact edges of both resets are given in section 8 of
 the interface document.
 
