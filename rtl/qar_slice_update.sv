@@ -427,9 +427,13 @@ module qar_slice_update (
 
   // A reject claim in PEND is emptied only by the registration of its
   // version or by a claim of it. An ack, fill or cancel of that version that
-  // is no claim leaves it as it is.
-  assign pend_kept = ~(pend_match & ((~pend_reject & (op_ack | fill_cancel | op_reject))
-                                   | (pend_reject & (op_register | claim))));
+  // is no claim leaves it as it is. The claim flag settles late, so the
+  // claim clears the slot at the last select, as for REPL.
+  logic pend_claimed;
+
+  assign pend_kept    = ~(pend_match & ((~pend_reject & (op_ack | fill_cancel | op_reject))
+                                      | (pend_reject & op_register)));
+  assign pend_claimed = claim & pend_match & pend_reject;
 
   logic [63:0] mask_kept;
 
@@ -444,7 +448,7 @@ module qar_slice_update (
   assign pend_fresh = ({72{op_register}} & op_slot)
                     | ({72{op_reject}}   & {claim_mask, op_slot[7:0]});
 
-  assign pend_next = newer_than_all ? pend_fresh : pend_settled;
+  assign pend_next = newer_than_all ? pend_fresh : (pend_settled & {72{~pend_claimed}});
 
   // REPL
   logic [71:0] newer_of_live_repl;

@@ -88,7 +88,7 @@
  
    // PEND
    logic        pend_kept;
-@@ -598,6 +615,12 @@
+@@ -602,6 +619,12 @@
                                         | ({16{report_pend}} & pend_size)
                                         | ({16{report_repl}} & repl_size));
  
