@@ -55,9 +55,10 @@ test-c6:
 test-c7:
 	bash scripts/test_record_case.sh c7
 
-# Every directed record case: C6, C7 and the cases of the review of the
-# remembered rejects (design review, section 4)
-RECORD_CASES := c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9
+# Every directed record case: C6, C7, the cases of the review of the
+# remembered rejects (design review, section 4), events that leave a PEND
+# reject claim, and no registration taken in a core reset
+RECORD_CASES := c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9 pend_nomatch reset_leg_ready
 
 test-records:
 	@failed=0; for name in $(RECORD_CASES); do \

@@ -51,7 +51,8 @@ step scan_slice     make build/qar_slice/place.v check-scan-slice check-scan-bad
 step scan_hop       make build/qar_slice/place.v check-scan-hop-slice check-scan-hop-top check-scan-hop-bad \
                       HOP_SLICE_NETLIST=build/qar_slice/place.v HOP_TOP_NETLIST=build/qar_top/synth.v
 
-# Directed record cases: C6, C7 and the review cases of the remembered rejects
+# Directed record cases: C6, C7, the review cases of the remembered rejects,
+# the PEND reject claim under NOMATCH events and leg_ready in a core reset
 step record_cases   make test-records
 
 # The replace rule ECO: the top bench on the patched RTL and tests, and the

@@ -4,7 +4,9 @@
 # Build and run one directed record case bench
 # ============================================================================
 # Usage: test_record_case.sh CASE, CASE one of c6, c7 and r3_1 to r3_9
-# (no r3_8), the directed cases of the design review rows R3-1 to R3-9.
+# (no r3_8), the directed cases of the design review rows R3-1 to R3-9,
+# pend_nomatch (events that leave a PEND reject claim) and reset_leg_ready
+# (no registration taken in a core reset).
 # CASE_RTL names another folder that stands in for rtl/ (a bad input), and
 # CASE_OUT another output folder.
 
@@ -22,7 +24,7 @@ fail() {
 # Case
 # ----------------------------------------------------------------------------
 
-cases="c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9"
+cases="c6 c7 r3_1 r3_2 r3_3 r3_4 r3_5 r3_6 r3_7 r3_9 pend_nomatch reset_leg_ready"
 [ $# -eq 1 ] || fail "usage: test_record_case.sh CASE, CASE one of: $cases"
 case " $cases " in
   *" $1 "*) name=$1 ;;

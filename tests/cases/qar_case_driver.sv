@@ -480,4 +480,46 @@ module qar_case_driver #(
                      label, update_text(update)));
   endtask
 
+  // ==========================================================================
+  // Checks that count
+  // ==========================================================================
+
+  // A mismatch is counted and the run goes on, so one run shows every
+  // wrong update; verdict closes the run.
+  int mismatches;
+
+  function automatic void mismatch(string reason);
+    mismatches++;
+    $display("MISMATCH: %s", reason);
+  endfunction
+
+  function automatic void verdict(string label);
+    if (mismatches != 0) fail($sformatf("%s: %0d mismatches", label, mismatches));
+    else pass();
+  endfunction
+
+  task automatic wait_updates(int count, string label);
+    int cycles;
+    cycles = 0;
+    while (updates.size() < count) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > WAIT_LIMIT) fail($sformatf("%s: update %0d not seen within %0d cycles", label, count - 1, WAIT_LIMIT));
+    end
+  endtask
+
+  task automatic check_update(int position, logic [1:0] update_class, logic [2:0] result,
+                              logic [1:0] slot, logic [15:0] remaining, logic [6:0] state,
+                              bit price_differs, bit fresh_record, string label);
+    logic [159:0] expected;
+    if (position >= updates.size() || position >= sent.size()) begin
+      mismatch($sformatf("%s: update %0d not seen", label, position));
+      return;
+    end
+    expected = update_word(position, update_class, result, slot, remaining, state, price_differs, fresh_record);
+    if (updates[position] != expected)
+      mismatch($sformatf("%s: update %0d differs\n  expected %s\n  got      %s",
+                         label, position, full_text(expected), full_text(updates[position])));
+  endtask
+
 endmodule
