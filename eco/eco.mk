@@ -88,12 +88,14 @@ eco-synth-check: eco-rtl
 # the patched RTL, with design.json and sim/ copied as they are, so that the
 # case script finds its root there. eco-tests-frozen runs the same cases on
 # the frozen RTL (CASE_RTL): every case with a carry must fail there with a
-# mismatch, and sequences 4 and 13, which carry nothing, must pass.
+# mismatch, and sequences 4 and 13 and the reset case, which carry nothing,
+# must pass. The two cases of the frozen design's PEND and reset repairs run
+# here as well, pend_nomatch with the carries that the rule adds.
 
 ECO_TB_PATCH   ?= eco/tb/replace_rule.patch
 ECO_CASES      := eco_s1 eco_s2 eco_s3 eco_s4 eco_s5 eco_s6 eco_s7 eco_s8 eco_s9 eco_s10 \
-                  eco_s11 eco_s12 eco_s13 eco_slice
-ECO_NO_CARRY   := eco_s4 eco_s13
+                  eco_s11 eco_s12 eco_s13 eco_slice pend_nomatch reset_leg_ready
+ECO_NO_CARRY   := eco_s4 eco_s13 reset_leg_ready
 ECO_CASE_OUT   := $(BUILD)/eco_tb/cases
 ECO_FROZEN_OUT := $(BUILD)/eco_tb/frozen
 
