@@ -402,3 +402,66 @@ and failed only the record check, on the figures that the change moved::
   fail cell_area_um2: 1621.5, recorded as 1475 (within 29.5)
   fail synth_cells: 10536, recorded as 9212 (within 184)
   fail wire_length_um: 88377, recorded as 78990 (within 1.58e+03)
+
+7. Runs 17 and 18: PEND Repair and Derived Budgets
+==================================================
+
+Slice run 17 rebuilt the slice from synthesis on the RTL of commit b48f4af,
+which keeps a reject claim in PEND under an ack, fill or cancel of its
+version that is no claim (Specification, section 5.3), and with the func
+budgets derived on top run 15 (commit 993d4c7). The budgets are given below.
+
+============ ================== ==================
+Group        Before (ps)        Derived (ps)
+============ ================== ==================
+operations   -max 667, -min 0   -max 700, -min -17
+results      -max 517, -min -32 -max 514, -min -38
+reset        -max 443, -min -23 -max 354, -min 0
+============ ================== ==================
+
+7.1 Record-update loop
+----------------------
+
+Run 17 left the loop at +48.1 ps after its ECO stage, below the 50 ps that
+the frozen slice keeps for the ECO. Its worst loop path ran from
+``u_bank1_lane1.u_macro/rdata_out[41]`` (PEND's version) through a
+placement buffer driving 86 loads (``place1043``, 129 ps on the next gate
+at 99.7 ps slew) to ``u_bank0_lane2.u_macro/wdata_in[37]`` (PEND's mask).
+The repair had put the claim flag, which settles last, into ``pend_kept``,
+the select that keeps PEND's 72 bits. Commit cd8e930 clears PEND for that
+claim at PEND's last select instead, as the claim already selects REPL's
+content. A SAT miter of ``qar_slice_update`` in yosys proves the two forms
+equal, and the same miter against the module of commit 6181f11 finds a
+difference. Run 18 is run 17 on that RTL. The loop at each stage is given
+below (placement and global route on estimated parasitics, the rest on the
+flow's extraction).
+
+=========================== ============= =============
+Stage                       Run 17 (ps)   Run 18 (ps)
+=========================== ============= =============
+placement                   +32.9         +33.2
+clock tree                  +62.1         +60.6
+global route, after repair  +60.5         +64.3
+detailed route              +48.8         +65.8
+ECO stage                   +48.1         +65.9
+=========================== ============= =============
+
+7.2 Results
+-----------
+
+Run 18's route stage ended with no router marker, and its ECO stage
+rerouted 3 nets. ``eco_summary.rpt``::
+
+  record_loop_ps       65.9
+  wns_ps               25.5
+  cells                12239
+  slvt_pct             20.1
+  cell_um2             1696.2
+  utilization          53.0
+  setup_ss_ps          25.5
+  hold_ff_ps           13.9
+
+The worst setup path runs from ``op_ev_valid`` to the enable of the event
+stage's clock gate (``u_s0_event_gate.u_icg``). It lost 22 ps against run
+16, in line with the 33 ps later arrival that the derived operations budget
+allows.

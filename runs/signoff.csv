@@ -1,18 +1,18 @@
 name,figure,value
 qar_slice,bench_events_per_cycle,1
 qar_slice,bench_legs_per_cycle,1
-qar_slice,cell_area_um2,1621.54
+qar_slice,cell_area_um2,1646.84
 qar_slice,core_area_um2,7446.3
 qar_slice,die_area_um2,7847.54
 qar_slice,excepted_endpoints,0
 qar_slice,exceptions,2
-qar_slice,hold_slack_ns,0.013085
+qar_slice,hold_slack_ns,0.013865
 qar_slice,period_ns,1.111
-qar_slice,power_mw,54.3654
-qar_slice,setup_slack_ns,0.047536
-qar_slice,synth_cells,10536
+qar_slice,power_mw,54.4164
+qar_slice,setup_slack_ns,0.02051
+qar_slice,synth_cells,10594
 qar_slice,timed_endpoints,7222
-qar_slice,wire_length_um,88376.5
+qar_slice,wire_length_um,90062.5
 qar_slice-eco,bench_events_per_cycle,1
 qar_slice-eco,bench_legs_per_cycle,1
 qar_slice-eco,cell_area_um2,1634.75
