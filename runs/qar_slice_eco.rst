@@ -312,3 +312,41 @@ qar_slice-eco SIGNOFF PASS with 30 checks, record 16 of 16, and
 qar_top-eco SIGNOFF PASS with 31 checks, record 17 of 17
 (runs/qar_slice_eco_signoff_trial13_compare.txt,
 runs/qar_top_signoff_eco_trial13_compare.txt).
+
+6. Trial 14: on Slice Run 18
+============================
+
+Trial 14 took the ECO's unchanged scripts onto slice run 18, the frozen
+slice that carries the PEND and reset repairs and the derived budgets
+(commit cffa0ba, twelve threads, started by ``make signoff`` beside top run
+16's router). The patched RTL differs from trial 13's only by the repair,
+which both the frozen and the patched RTL carry. The cone tool found 33
+targets, 440 cone cells and 380 edge nets, and refuted 11 matches by value
+(15 in trial 13). The placement step added 8 buffers on its capacitance rule.
+Its summary and the ECO stage's are given below.
+
+========================== ============ ============
+Figure                     Trial 13     Trial 14
+========================== ============ ============
+cells added                401          448
+setup at SS before swaps   -29.0 ps     -72.6 ps
+flavor swaps after route   55           28
+setup at SS, final         +2.0 ps      +15.8 ps
+hold at FF, final          +6.1 ps      +7.4 ps
+record-update loop at SS   +2.0 ps      +20.5 ps
+========================== ============ ============
+
+The layout step stopped at its frozen-table check, since the ECO now
+removes other frozen cells than the committed table listed (264 in both
+trials, with other names in the new slice). The table was written anew by
+``make eco-frozen-table``'s generator and committed (fa4a936). The sign-off
+run then passed 29 checks, frozen among them (cells_added 448, cells_removed
+264, cells_resized 27, cells_moved 0, nets_rerouted 10,900; setup +15.8 ps,
+hold +2.9 ps at SS and +7.4 ps at FF), and failed the record check on the
+two figures that the new slice moved::
+
+  fail synth_cells: 10827, recorded as 10571 (within 211)
+  fail wire_length_um: 94401, recorded as 91931 (within 1.84e+03)
+
+The run with ``--record`` renewed the qar_slice-eco rows of
+runs/signoff.csv (runs/qar_slice_eco_signoff_trial14.txt).

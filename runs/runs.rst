@@ -37,6 +37,8 @@ slice 15       b7f62f6  placement    +32.9           0        n/a       0       
 slice 15       b7f62f6  clock tree   +53.3           0        +15.0     n/a               n/a 1,663
 slice 15       b7f62f6  ECO, routed  +47.5           0        +13.1     0                 0   1,671
 slice 16       2b90b60  ECO, routed  +47.5           0        +13.1     0                 0   1,671
+slice 17       993d4c7  ECO, routed  +24.5           0        +12.0     0                 0   1,741
+slice 18       cd8e930  ECO, routed  +25.5           0        +13.9     0                 0   1,696
 top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
 top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
 top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898

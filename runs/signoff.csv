@@ -15,18 +15,18 @@ qar_slice,timed_endpoints,7222
 qar_slice,wire_length_um,90062.5
 qar_slice-eco,bench_events_per_cycle,1
 qar_slice-eco,bench_legs_per_cycle,1
-qar_slice-eco,cell_area_um2,1634.75
+qar_slice-eco,cell_area_um2,1665.4
 qar_slice-eco,core_area_um2,7446.3
 qar_slice-eco,die_area_um2,7847.54
 qar_slice-eco,excepted_endpoints,0
 qar_slice-eco,exceptions,2
-qar_slice-eco,hold_slack_ns,0.006081
+qar_slice-eco,hold_slack_ns,0.002862
 qar_slice-eco,period_ns,1.111
-qar_slice-eco,power_mw,54.3792
-qar_slice-eco,setup_slack_ns,0.002027
-qar_slice-eco,synth_cells,10571
+qar_slice-eco,power_mw,54.4316
+qar_slice-eco,setup_slack_ns,0.015838
+qar_slice-eco,synth_cells,10827
 qar_slice-eco,timed_endpoints,7222
-qar_slice-eco,wire_length_um,91931.1
+qar_slice-eco,wire_length_um,94401.5
 qar_top,bench_events_per_cycle,1
 qar_top,bench_legs_per_cycle,1
 qar_top,cell_area_um2,4647.87
