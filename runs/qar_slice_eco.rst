@@ -3,9 +3,9 @@
 .. Run record of the replace rule ECO on the frozen slice
 .. ============================================================================
 
-==============================================
+===============================================
 Quote Acknowledgment Reconciler: Slice ECO Runs
-==============================================
+===============================================
 
 1. Method
 =========
@@ -152,10 +152,10 @@ Trial   Nets routed                                                 Outcome
         M4 within 1 um of a new cell (1,838)                        passes; the markers stood still from the sixth
                                                                     pass, 245 of the 279 in the same square.
                                                                     Stopped
-7       as trial 6, then in rounds in the same session: after six  round 0 left 303 markers and freed 773 held
-        passes the held nets in a marker or with wire on M1 to M4   nets; the router's second call stopped on
-        within 2 um of one are freed and routed by a second call of DRT-0218 (a guide not joined to its pins), on
-        the router                                                  the read data nets of bank 1 lane 3's macro,
+7       as trial 6, then in rounds in the same session: after six   round 0 left 303 markers and freed 773 held
+        passes the held nets in a marker or with wire on M1 to      nets; the router's second call stopped on
+        M4 within 2 um of one are freed and routed by a second      DRT-0218 (a guide not joined to its pins), on
+        call of the router                                          the read data nets of bank 1 lane 3's macro,
                                                                     with guides from a new global route and with
                                                                     the placement step's guides; guided along
                                                                     their own frozen wires, on 187 nets; with one

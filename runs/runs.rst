@@ -18,68 +18,68 @@ DRC column of a sign-off row is the sign-off command's DRC deck's. The records a
 Placement Run Record, Slice Clock Tree and Route Record, and Top Placement
 Run Record.
 
-===== ======== ======== ============ =============== ======== ========= ================= === ===============
-Level Run      Commit   Stage        WNS (ps)        TNS (ps) Hold (ps) Overflow          DRC Cell area (um2)
-===== ======== ======== ============ =============== ======== ========= ================= === ===============
-slice 1 to 4   128b357  placement    +36.6 to +82.6  0        n/a       0                 n/a 1,178 (run 4)
-slice 5        ea05bbc  placement    +12.8           0        n/a       0                 n/a 1,382
-slice 6        e10f8d3  placement    +71.4           0        n/a       0                 n/a 1,409
-slice 7        bae0931  placement    +66.7           0        n/a       0                 n/a 1,400
-slice 8        4f05792  placement    +39.2           0        n/a       0                 n/a 1,378
-slice route 1  27d843f  routed       +50.1           0        +8.2      0                 0   n/a
-slice 9        0fb8402  placement    +33.3           0        n/a       0                 n/a 1,380
-slice 10       0fb8402  routed       +41.7           0        +10.7     0                 0   1,524
-slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0                 0   1,524
-slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0   1,524
-slice 13       5e19848  ECO, routed  +49.4           0        +5.8      0                 0   1,524
-slice 14       bd58914  ECO, routed  +49.4           0        +5.8      0                 0   1,524
-slice 15       b7f62f6  placement    +32.9           0        n/a       0                 n/a 1,522
-slice 15       b7f62f6  clock tree   +53.3           0        +15.0     n/a               n/a 1,663
-slice 15       b7f62f6  ECO, routed  +47.5           0        +13.1     0                 0   1,671
-slice 16       2b90b60  ECO, routed  +47.5           0        +13.1     0                 0   1,671
-slice 17       993d4c7  ECO, routed  +24.5           0        +12.0     0                 0   1,741
-slice 18       cd8e930  ECO, routed  +25.5           0        +13.9     0                 0   1,696
-top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a n/a
-top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a n/a
-top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a 3,898
-top   5        0ae6091  global route -16.9           -123.4   n/a       0 after 4 passes  n/a 3,898
-top   7        ea40d21  clock tree   -175.9          -1,078.6 -18.7     n/a               n/a n/a
-top   8        718ef81  clock tree   -13.7           -13.7    -3.1      n/a               n/a n/a
-top   8        718ef81  GRT repair   +10.3           0        -21.5     0                 n/a n/a
-top   9        644d51b  placement    +30.9           0        n/a       0                 n/a 3,911
-top   9        644d51b  clock tree   +13.6           0        -5.2      n/a               n/a n/a
-top   9        644d51b  GRT repair   +0.9            0        -16.8     0                 n/a n/a
-top   9        644d51b  routed       -15.0           -67.2    -0.3      0                 1   n/a
-top   10       6189556  routed       -15.0           -67.2    -0.3      0                 1   n/a
-top   11       5e19848  clock tree   +13.6           0        -5.2      n/a               n/a n/a
-top   11       5e19848  GRT repair   +13.7           0        -18.2     0                 n/a n/a
-top   11       5e19848  routed       -25.4           -134.3   +2.7      0                 2   n/a
-top   12       5936408  placement    -33.4           -264.7   n/a       0                 n/a 3,912
-top   12       5936408  clock tree   -32.4           -524.7   +14.9     n/a               n/a n/a
-top   12       5936408  GRT repair   -8.5 (log)      n/a      -0.3      0                 n/a n/a
-top   12       5936408  router       stopped         n/a      n/a       0                 44  n/a
-top   12b      c4fce61  clock tree   -32.4           -524.7   +14.9     n/a               n/a n/a
-top   12b      c4fce61  GRT repair   -8.5 (log)      n/a      -0.3      0                 n/a n/a
-top   12b      c4fce61  routed       -4.4            -7.8     +0.3      0                 1   n/a
-top   12b      c4fce61  sign-off     -4.4            -17.4    +4.2      n/a               1   4,480
-top   12b      b4eaec3  ECO          +2.8            0        +4.2      n/a               0   4,480
-top   13       bd58914  placement    +6.6            0        n/a       0                 n/a 3,937
-top   13       bd58914  clock tree   -28.0           -214.4   +14.9     n/a               n/a n/a
-top   13       bd58914  GRT repair   +23.5           n/a      -7.9      0                 n/a n/a
-top   13       bd58914  routed       +13.0           0        +3.9      0                 1   n/a
-top   13       bd58914  ECO          +13.0           0        +5.3      n/a               0   n/a
-top   13       e5a1560  sign-off     +13.0           0        +4.9      n/a               0   4,522
-top   14a      b7f62f6  placement    -138.0          n/a      n/a       0                 n/a n/a
-top   14a      b7f62f6  router       stopped         n/a      n/a       0                 4647 n/a
-top   14c      5aef5d5  placement    -10.0           n/a      n/a       0                 n/a n/a
-top   15       2b90b60  placement    +6.6            0        n/a       0                 n/a 4,023
-top   15       2b90b60  clock tree   +2.4 (SS)       0        +12.9     n/a               n/a n/a
-top   15       2b90b60  GRT repair   +30.0           n/a      -13.0     0                 n/a n/a
-top   15       2b90b60  routed       -4.8            -14.3    +2.2      0                 8   n/a
-top   15       84d91e3  ECO          +12.9           0        -1.7      n/a               0   n/a
-top   15b      57d8812  ECO          +12.9           0        +2.2      n/a               0   n/a
-top   15b      57d8812  sign-off     +4.6            0        +2.2      n/a               0   4,648
-===== ======== ======== ============ =============== ======== ========= ================= === ===============
+===== ======== ======== ============ =============== ======== ========= ================= ==== ===============
+Level Run      Commit   Stage        WNS (ps)        TNS (ps) Hold (ps) Overflow          DRC  Cell area (um2)
+===== ======== ======== ============ =============== ======== ========= ================= ==== ===============
+slice 1 to 4   128b357  placement    +36.6 to +82.6  0        n/a       0                 n/a  1,178 (run 4)
+slice 5        ea05bbc  placement    +12.8           0        n/a       0                 n/a  1,382
+slice 6        e10f8d3  placement    +71.4           0        n/a       0                 n/a  1,409
+slice 7        bae0931  placement    +66.7           0        n/a       0                 n/a  1,400
+slice 8        4f05792  placement    +39.2           0        n/a       0                 n/a  1,378
+slice route 1  27d843f  routed       +50.1           0        +8.2      0                 0    n/a
+slice 9        0fb8402  placement    +33.3           0        n/a       0                 n/a  1,380
+slice 10       0fb8402  routed       +41.7           0        +10.7     0                 0    1,524
+slice 11       ea40d21  ECO, routed  +55.2           0        +10.8     0                 0    1,524
+slice 12       e85c228  ECO, routed  +49.4           0        +5.8      0                 0    1,524
+slice 13       5e19848  ECO, routed  +49.4           0        +5.8      0                 0    1,524
+slice 14       bd58914  ECO, routed  +49.4           0        +5.8      0                 0    1,524
+slice 15       b7f62f6  placement    +32.9           0        n/a       0                 n/a  1,522
+slice 15       b7f62f6  clock tree   +53.3           0        +15.0     n/a               n/a  1,663
+slice 15       b7f62f6  ECO, routed  +47.5           0        +13.1     0                 0    1,671
+slice 16       2b90b60  ECO, routed  +47.5           0        +13.1     0                 0    1,671
+slice 17       993d4c7  ECO, routed  +24.5           0        +12.0     0                 0    1,741
+slice 18       cd8e930  ECO, routed  +25.5           0        +13.9     0                 0    1,696
+top   2 and 3  bring-up global route n/a             n/a      n/a       0 after 18 passes n/a  n/a
+top   4a to 4c bring-up global route -107.6 to -75.3 n/a      n/a       0                 n/a  n/a
+top   5        0ae6091  placement    +49.5           0        n/a       0                 n/a  3,898
+top   5        0ae6091  global route -16.9           -123.4   n/a       0 after 4 passes  n/a  3,898
+top   7        ea40d21  clock tree   -175.9          -1,078.6 -18.7     n/a               n/a  n/a
+top   8        718ef81  clock tree   -13.7           -13.7    -3.1      n/a               n/a  n/a
+top   8        718ef81  GRT repair   +10.3           0        -21.5     0                 n/a  n/a
+top   9        644d51b  placement    +30.9           0        n/a       0                 n/a  3,911
+top   9        644d51b  clock tree   +13.6           0        -5.2      n/a               n/a  n/a
+top   9        644d51b  GRT repair   +0.9            0        -16.8     0                 n/a  n/a
+top   9        644d51b  routed       -15.0           -67.2    -0.3      0                 1    n/a
+top   10       6189556  routed       -15.0           -67.2    -0.3      0                 1    n/a
+top   11       5e19848  clock tree   +13.6           0        -5.2      n/a               n/a  n/a
+top   11       5e19848  GRT repair   +13.7           0        -18.2     0                 n/a  n/a
+top   11       5e19848  routed       -25.4           -134.3   +2.7      0                 2    n/a
+top   12       5936408  placement    -33.4           -264.7   n/a       0                 n/a  3,912
+top   12       5936408  clock tree   -32.4           -524.7   +14.9     n/a               n/a  n/a
+top   12       5936408  GRT repair   -8.5 (log)      n/a      -0.3      0                 n/a  n/a
+top   12       5936408  router       stopped         n/a      n/a       0                 44   n/a
+top   12b      c4fce61  clock tree   -32.4           -524.7   +14.9     n/a               n/a  n/a
+top   12b      c4fce61  GRT repair   -8.5 (log)      n/a      -0.3      0                 n/a  n/a
+top   12b      c4fce61  routed       -4.4            -7.8     +0.3      0                 1    n/a
+top   12b      c4fce61  sign-off     -4.4            -17.4    +4.2      n/a               1    4,480
+top   12b      b4eaec3  ECO          +2.8            0        +4.2      n/a               0    4,480
+top   13       bd58914  placement    +6.6            0        n/a       0                 n/a  3,937
+top   13       bd58914  clock tree   -28.0           -214.4   +14.9     n/a               n/a  n/a
+top   13       bd58914  GRT repair   +23.5           n/a      -7.9      0                 n/a  n/a
+top   13       bd58914  routed       +13.0           0        +3.9      0                 1    n/a
+top   13       bd58914  ECO          +13.0           0        +5.3      n/a               0    n/a
+top   13       e5a1560  sign-off     +13.0           0        +4.9      n/a               0    4,522
+top   14a      b7f62f6  placement    -138.0          n/a      n/a       0                 n/a  n/a
+top   14a      b7f62f6  router       stopped         n/a      n/a       0                 4647  n/a
+top   14c      5aef5d5  placement    -10.0           n/a      n/a       0                 n/a  n/a
+top   15       2b90b60  placement    +6.6            0        n/a       0                 n/a  4,023
+top   15       2b90b60  clock tree   +2.4 (SS)       0        +12.9     n/a               n/a  n/a
+top   15       2b90b60  GRT repair   +30.0           n/a      -13.0     0                 n/a  n/a
+top   15       2b90b60  routed       -4.8            -14.3    +2.2      0                 8    n/a
+top   15       84d91e3  ECO          +12.9           0        -1.7      n/a               0    n/a
+top   15b      57d8812  ECO          +12.9           0        +2.2      n/a               0    n/a
+top   15b      57d8812  sign-off     +4.6            0        +2.2      n/a               0    4,648
+===== ======== ======== ============ =============== ======== ========= ================= ==== ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
 except for runs 1 to 4, where it is the synthesized area of run 4. Top run 5
