@@ -135,27 +135,32 @@ Every minimum delay is 0. With eight slices the registration's tag
 6. Slice Pins and Budgets
 =========================
 
-The slice's port budgets by interface group, func mode, from the slice's
-sign-off configuration (its common part), beside the budgets that ``make
-slice-budgets`` derives from top run 15 at all eight placements, with the
-slice-side delay from its timing views (runs/slice_budgets_run15.txt):
+The slice's port budgets by interface group, func mode, are derived by
+``make slice-budgets`` on the routed top at all eight placements, so that
+the top and the slice keep equal margins in the worst placement. The slice
+carries the figures derived on top run 15. Derived again on top run 16,
+which was built with them, they move as given below, with the margins that
+run 16 leaves (runs/slice_budgets_run16.txt).
 
-================ ====================== =========== =============================
-Group            Budget in the slice    Derived on  Margin left (top, slice)
-                                        run 15
-================ ====================== =========== =============================
-``op_*``         inputs 0 to 667 ps     700 ps      52 ps, 51 ps
-``res_*``        outputs -32 to 517 ps  514 ps      356 ps, 357 ps
-``rst_n``        input -23 to 443 ps    354 ps      230 ps, 230 ps
-``scan_*``       0 to 333 ps in func;   kept        the lockup latch at each
-                 shift 0 to 6.0 ns in,              chain end opens at the
-                 4.0 ns out                         falling edge
-================ ====================== =========== =============================
+================ ======================= =========== ==========================
+Group            Budget in the slice     Derived on  Margin left on run 16
+                 (from run 15)           run 16      (top, slice)
+================ ======================= =========== ==========================
+``op_*``         inputs -17 to 700 ps    0 to 677 ps setup 64 ps, 64 ps;
+                                                     hold 2 ps, 43 ps
+``res_*``        outputs -38 to 514 ps   -47 to      setup 369 ps, 369 ps;
+                                         510 ps      hold 3 ps, 3 ps
+``rst_n``        input 0 to 354 ps       -25 to      setup 225 ps, 224 ps;
+                                         485 ps      hold 19 ps, 19 ps
+``scan_*``       0 to 333 ps in func;    kept        the lockup latch at each
+                 shift 0 to 6.0 ns in,               chain end opens at the
+                 4.0 ns out                          falling edge
+================ ======================= =========== ==========================
 
-The slice was built with the first column; moving to the derived figures
-rebuilds both levels, which has not been done. The pin table (every slice
-pin by edge, offset and layer, grouped by interface) and each group's flat
-slack at each of the eight placements are runs/slice_pins_run15.txt.
+Every group keeps positive flat slack across the boundary at all eight
+placements in run 16. The pin table (every slice pin by edge, offset and
+layer, grouped by interface) and each group's flat slack at each placement
+are runs/slice_pins_run16.txt.
 
 7. Estimates
 ============

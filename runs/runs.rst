@@ -79,6 +79,11 @@ top   15       2b90b60  routed       -4.8            -14.3    +2.2      0       
 top   15       84d91e3  ECO          +12.9           0        -1.7      n/a               0    n/a
 top   15b      57d8812  ECO          +12.9           0        +2.2      n/a               0    n/a
 top   15b      57d8812  sign-off     +4.6            0        +2.2      n/a               0    4,648
+top   16       cffa0ba  placement    +51.5           0        n/a       0                 n/a  4,036
+top   16       cffa0ba  clock tree   -21.8           -113.9   +14.6     n/a               n/a  n/a
+top   16       cffa0ba  GRT repair   +30.0           n/a      -9.2      0                 n/a  n/a
+top   16       cffa0ba  routed       +8.3            0        -8.6      0                 1    n/a
+top   16       cffa0ba  ECO          +19.3           0        -6.4      n/a               0    n/a
 ===== ======== ======== ============ =============== ======== ========= ================= ==== ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
@@ -108,6 +113,14 @@ The slice ECO of the replace rule is not in this table: its trials 1 to 13
 are in runs/qar_slice_eco.rst. Trial 13 (commit cfde80d) is the signed-off
 ECO slice, and the top with it was signed off as qar_top-eco at commit
 35f1a65, on the frozen top's route of run 15b.
+
+Slice run 17 (``make slice-final``) had the PEND repair's first form and
+left the record-update loop below the ECO's reserve. Slice run 18 and top
+run 16 were built by ``make signoff THREADS=12`` in the working build
+folder on the flow inputs of commit cffa0ba, with slice ECO trial 14
+beside top run 16's router (runs/qar_slice_route.rst, section 7;
+runs/qar_top_route.rst, section 16). Top run 16's ECO row gives hold in
+the func mode at FF; the shift mode read -15.9 ps there.
 
 Release 1.0 rebuilt every layout in a fresh clone from an empty build
 folder; its runs are in runs/release_1.0.rst. Each layout repeated the
