@@ -8,7 +8,7 @@ position update with the filled quantity and notional. It is built in ASAP7 for
 each with eight `fakeregfile_128x64` macros) around a spine of top logic
 (`qar_top`).
 
-![Routed top, run 15: signal wires by layer over the eight slices](runs/qar_top_route.png)
+![Routed top, run 16: signal wires by layer over the eight slices](runs/qar_top_route_run16.png)
 
 The function, ports and registers are in Quote Acknowledgment Reconciler:
 Specification and its Interface document, with the floorplans, the slice's
@@ -17,93 +17,97 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-Release 1.0 is commit 66ff1f6 (tag `release-1.0`). The frozen design and
-the ECO of the replace rule are signed off at both levels. In a fresh
-clone whose build folder began empty, `make signoff THREADS=12 RELEASE=1`
-at 66ff1f6 (run C) rebuilt every layout, frozen and ECO, to GDS, each
-repeating the signed-off one, and passed 27 of 27 steps in 5 h 2 min:
-SIGNOFF PASS on `qar_slice`, `qar_top`, `qar_slice-eco` and `qar_top-eco`
-with the record check comparing, again with `signoff run --release` on
-each, every own check, and the hand-off views of both designs
-(runs/release_1.0.rst, section 1). signoff/pending is empty. F1 of the
-closure is open.
+Release 1.0 is commit 66ff1f6 (tag `release-1.0`): one `make signoff
+THREADS=12 RELEASE=1` from an empty build folder there gave SIGNOFF PASS on
+`qar_slice`, `qar_top`, `qar_slice-eco` and `qar_top-eco` with every own
+check passing (runs/release_1.0.rst, section 1).
+
+After it, two defects of the frozen RTL were repaired and the slice took
+the port budgets derived on the routed top (F1). Both levels and the ECO
+slice were therefore built again from synthesis in the working build folder
+by `make signoff THREADS=12` on the flow inputs of commit cffa0ba: slice run
+18, top run 16 and slice ECO trial 14. The slices are signed off. The top
+is routed with setup met, but misses hold at FF on a few event inputs and
+the clock slew limit at TT on 12 register clock pins, so `qar_top` and
+`qar_top-eco` are not signed off (signoff/pending). Until
+they are, and until one `make signoff` from an empty build folder passes
+at one commit, the signed-off design is release 1.0, which lacks the two
+repairs.
 
 Closed:
 
-- Slice run 16 (commit 2b90b60) gives SIGNOFF PASS, its figures recorded
-  in runs/signoff.csv (commit fbb995d); run again at commit c805966 with
-  the record check comparing, it passes 29 checks, record 16 of 16
-  (runs/qar_slice_signoff_run16.txt).
-- Top run 15b (run 15's route at commit 2b90b60, ECO stage of commit
-  57d8812) gives SIGNOFF PASS with 30 checks, drc, lvs and the record
-  comparison among them (runs/qar_top_signoff_run15b.txt). The last hold miss,
-  -4.4 ps at `scan_out[8]`, is closed by a scripted ECO step on the routed
-  database that swaps the port's buffer for a hold buffer of the same size
-  and moves one via (runs/qar_top_route.rst, section 15).
-- Flat timing of both levels passes at SS and FF in both modes, with no slew
-  or capacitance violation on the 2,187 nets across the level boundary
-  (runs/flat_timing_run15b.txt). Its budgets count from the top's own
-  registers, as the top's sign-off does.
-- `make handoff-frozen` builds the frozen design's hand-off views of both
-  levels (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the
-  SDC of each mode); doc/integration.rst gives what chip integration needs.
-- The ECO of the replace rule: its specification (section 5.10), interface
-  (section 9), review (design review, section 5), RTL, model and test
-  patches are under eco/. `make eco-slice` builds the changed registers'
-  cones from the patched RTL's synthesis into the frozen routed slice:
-  389 cone cells and 12 buffers added, 264 frozen cells removed, none
-  moved; each frozen net that a cone reuses by value is proved equal by
-  ABC's SAT solver first (15 of 238 nominated matches refuted). Every net
-  is routed again along its frozen wire, since a route with the other
-  frozen wires held stood still (trials 5 to 9). Slice ECO trial 13
-  (commit cfde80d) gives SIGNOFF PASS as `qar_slice-eco`, 29 checks, setup
-  +2.0 ps at SS, hold +6.1 ps at FF (runs/qar_slice_eco_signoff_trial13.txt,
-  run record runs/qar_slice_eco.rst, section 5). The top with that slice
-  gives SIGNOFF PASS as `qar_top-eco` (commit 35f1a65), 30 checks, setup
-  +4.6 ps at SS, hold +2.2 ps at FF, power 444.6 mW
-  (runs/qar_top_signoff_eco_trial13.txt); its database is the frozen
-  top's, read again with the ECO slice's abstract, and its frozen check
-  passes 27 of 27 items. Flat timing with the ECO slice at all eight
-  placements passes: func SS +2.0 ps, func FF +2.2 ps
-  (runs/flat_timing_eco_trial13.txt). Both ECO configurations were run
-  again at commit d9f295b with the record check comparing: SIGNOFF PASS,
-  record 16 of 16 and 17 of 17 (runs/qar_slice_eco_signoff_trial13_compare.txt
-  and runs/qar_top_signoff_eco_trial13_compare.txt).
-- `make handoff-eco` builds the ECO's hand-off views of both levels, 18
-  files (runs/handoff_eco_manifest.txt, commit 35f1a65).
-- CI passes in a fresh clone with an empty HOME, 16 of 16 steps, at commits
-  57d8812, 9610956, a498857, b811902, d9f295b, 8cae77d and 66ff1f6 (run at four threads in
-  place of the committed eight).
+- The PEND repair (commits b48f4af and cd8e930): an ack, fill or cancel of
+  the version that a PEND reject claim holds, when it is no claim, leaves
+  PEND as it is (Specification, section 5.3). The reset repair (commit
+  b48f4af): `leg_ready` clears asynchronously with the core reset, so no
+  registration is taken at the first edge after `rst_n` falls. The directed
+  cases `pend_nomatch` and `reset_leg_ready` (`make test-records`) fail on
+  the RTL before the repairs (9 and 32 mismatches) and pass after them, and
+  also run on the ECO's RTL (`make eco-tests`).
+- F1: the slice carries the budgets derived on top run 15 (commit
+  993d4c7): operations -max 700 / -min -17 ps, results -max 514 / -min -38
+  ps, reset -max 354 / -min 0 ps.
+- Slice run 18 gives SIGNOFF PASS with 28 checks, with its figures renewed
+  in runs/signoff.csv (runs/qar_slice_signoff_run18.txt). Its run with the
+  record check comparing failed only setup_slack_ns against run 16's
+  figure. The record-update loop keeps +65.9 ps at SS for the ECO. Run 17
+  had left it at +48.1 ps, and the repair's claim term was moved to PEND's
+  last select (runs/qar_slice_route.rst, section 7).
+- Slice ECO trial 14 on slice run 18 gives SIGNOFF PASS as `qar_slice-eco`
+  with 29 checks, frozen among them, with its figures renewed
+  (runs/qar_slice_eco_signoff_trial14.txt, runs/qar_slice_eco.rst, section
+  6). The ECO's scripts ran unchanged. Only its [frozen] table of removed
+  cells was written anew.
+- The ECO of the replace rule is specified in Specification, section 5.10,
+  Interface, section 9, and the design review, section 5. Its RTL, model
+  and test patches are under eco/. `make eco-slice` builds the changed
+  registers' cones from the patched RTL's synthesis into the frozen routed
+  slice, and proves each reused frozen net equal by value first.
+- `make handoff` builds the hand-off views of both levels, frozen and ECO
+  (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC
+  of each mode). doc/integration.rst gives what chip integration needs.
 - Record case C7 is closed in the specification (section 5.8), the record
-  model, the RTL and the directed tests (`make test-records`: C6, C7 and
-  eight review cases); design review, section 4.
-- The record's `qar_top` hold figure had come from top run 15's failing
-  sign-off (-4.4 ps), which the record check passed within its 2% of the
-  period; it is renewed from run 15b's database (+2.174 ps, commit
-  d893595, runs/qar_top_slack_record_run15b.txt).
+  model, the RTL and the directed tests (design review, section 4).
 - F2: `make signoff` compares with runs/signoff.csv, and `make record`
-  renews it; the record check compared and passed at both levels (slice 16
-  of 16, top 17 of 17).
-- F3: the slice's timing views carry the pin limits of the cells behind its
-  pins, and flat timing fails on any violation across the level boundary.
-- F4: the top's router peaked at 23.7 GB at twelve threads in run 15; the
-  stage needs 40 GB free to start and stops itself at a floor.
-- The four-state reset check runs again: Icarus 13 crashed on the size of a
-  queue argument of an automatic task in the case driver (commit f4b1cb9).
+  renews it. F3: the slice's timing views carry the pin limits of the cells
+  behind its pins, and flat timing fails on any violation across the level
+  boundary.
+- The four-state reset check runs on the synthesized netlists (Icarus 13
+  refuses parts of the RTL).
 
 Open:
 
-- F1: the budgets measured on run 15 (runs/slice_budgets_run15.txt) derive
-  700 ps for the operations, 514 ps for the results and 354 ps for the
-  reset; the slice still carries 667, 517 and 443 ps, since changing them
-  rebuilds both levels. The pin table, with each group's flat slack at all
-  eight placements, is runs/slice_pins_run15.txt.
+- Top run 16 hold at FF. After the top's ECO stage, setup at SS is +19.3
+  ps, but flat timing reads -6.4 ps (func) on `ev_data[5]` to
+  `ev_in_data[5]` and -1.6 ps on bit 83, and the shift mode reads -15.9 ps
+  on bit 5 with four endpoints below zero. These input registers sit on a
+  late leaf of the clock tree (`clkbuf_leaf_13_clk_regs`, 62.7 ps at FF),
+  87 ps after the budget's reference register, and their input paths
+  already hold two hold buffers each. The ECO stage only steps back its own
+  swaps and swaps output port buffers, so nothing there repairs these
+  paths. The top's sign-off figures and the pending rows are in
+  runs/qar_top_route.rst, section 16.
+- Top run 16's clock slew at TT: 88.8 ps on 12 of 5,193 register clock
+  pins (limit 60 ps), the worst at `u_exc_select/lost_fields_taken[45]`.
+  The cause was not traced in this session.
+- The records of `qar_top` and `qar_top-eco` keep run 15b's figures until
+  the top is signed off (top run 16 compared 17 of 17 within them).
+- `make signoff` from an empty build folder at one commit, and the release
+  after it, wait for the top.
+- F4: the top's router peaked at 32.3 GB of resident memory in run 16
+  (23.7 GB in run 15), with 8.2 GB least available beside the ECO slice and
+  the slices' sign-off runs. The guard's 40 GB at the start held, but the
+  margin is smaller than the record of run 15 showed.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
-output_delay/shift), commit b7f62f6 (record case C7, `make test-c7`) and
+output_delay/shift), commit b7f62f6 (record case C7, `make test-c7`),
 commit 2b90b60 (the lost reject's fields in a register of their own, for
-hold: up to 363 ps of hold delay in top run 14).
+hold: up to 363 ps of hold delay in top run 14), commit b48f4af (the PEND
+and reset repairs, `make test-records` cases `pend_nomatch` and
+`reset_leg_ready`) and commit cd8e930 (the PEND repair's claim term at
+PEND's last select, for the record-update loop, proved equal to b48f4af's
+form).
 
 ## Targets
 
@@ -111,57 +115,70 @@ Each figure names the commit and the run that produced it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Events and registrations per cycle, sustained | 1.0 each | 1.0 each | fbb995d, slice sign-off run 16 (bench figures) | met |
+| Events and registrations per cycle, sustained | 1.0 each | 1.0 each | cffa0ba, slice run 18 sign-off (bench figures) | met |
 | Latency, event pin to update pin | at most 12 cycles | 10 cycles | e5a1560, `make check-latency` | met |
 | Record model | every model passes at its stated size | record 614,725 states, VERSIONS=4 passes | 0c63329, `make model` | met |
-| Directed record cases | pass | 10 of 10 | f4b1cb9, `make test-records` | met |
-| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | 57d8812, top sign-off run 15b | met |
-| Slice setup at SS, hold at FF, extracted | no violation | +47.5 ps, +13.1 ps | 2b90b60, slice run 16 | met |
-| Record-update loop at SS | +50 ps reserve for the ECO | +72.5 ps | 2b90b60, slice run 16 | met |
-| Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | 2b90b60, slice run 16 | met |
-| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared 16 of 16 | c805966, slice run 16, `signoff run` | met |
-| Top outline | at most 106,720 um2 | 106,720 um2 | 57d8812, top sign-off run 15b | met |
-| Top setup at SS, hold at FF | no violation | +4.6 ps, +2.2 ps | 57d8812, top sign-off run 15b | met |
-| Top power | | 444.5 mW (each slice at 54.37 mW of its own run) | 57d8812, top sign-off run 15b | figure |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; record compared, 17 of 17 | 57d8812, top run 15b, `signoff run` | met |
-| Flat timing, SS and FF, both modes | no violation, none across the level boundary | setup +3.4 ps (func SS), hold +2.2 ps (func FF), 0 boundary violations on 2,187 nets | 57d8812, top run 15b, `make flat-timing` | met |
-| Top router memory | inside the machine | 23.7 GB peak, 13.4 GB least available | 84d91e3, top run 15 | met |
-| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +2.0 ps, hold +6.1 ps; cells_added 401 (goal at most 500), nets_rerouted 10,530 (at most 13,500), cells_moved 0; record compared 16 of 16 at d9f295b | cfde80d, slice ECO trial 13, `signoff run` | met |
-| ECO record-update loop at SS | spend at most the +50 ps reserve | +2.0 ps left | cfde80d, slice ECO trial 13 | met (reserve spent) |
-| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 30 checks; setup +4.6 ps, hold +2.2 ps; frozen 27 of 27 items; record compared 17 of 17 at d9f295b | 35f1a65, top with slice ECO trial 13, `signoff run` | met |
-| Flat timing with the ECO slice | no violation, none across the level boundary | setup +2.0 ps (func SS), hold +2.2 ps (func FF), shift +588.6 ps and +2.3 ps | cfde80d, slice ECO trial 13, `make flat-timing` with the ECO slice (the steps of `make eco-flat-timing`) | met |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 66ff1f6, `.ci/run` | met |
-| Hand-off views | build from make, frozen and ECO | frozen: 18 files, both levels (runs/handoff_frozen_manifest.txt); ECO: 18 files (runs/handoff_eco_manifest.txt) | 57d8812 `make handoff-frozen`; 35f1a65 `make handoff-eco`; rebuilt by release run C at 66ff1f6 (14 of 18 files equal by SHA-256, SPEF by all but the date line, GDS by geometry with `scripts/gds_same.py`) | met |
-| `make signoff` from an empty build folder | pass, record compared | 27 of 27 steps, four SIGNOFF PASS (record 16 of 16 at each slice, 17 of 17 at each top), every layout rebuilt and equal to the signed-off one | 66ff1f6, release run C (runs/release_1.0.rst) | met |
-| Release 1.0 | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 66ff1f6, release run C | met |
+| Directed record cases | pass | 12 of 12 | e349a47, `make test-records` | met |
+| Repairs of PEND and of `leg_ready` in reset | a case that fails before each repair and passes after it | `pend_nomatch` 9 mismatches before, pass after; `reset_leg_ready` 32 before, pass after; both pass on the ECO's RTL | e349a47 and cffa0ba, `make test-records`, `make eco-tests` | met |
+| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | cffa0ba, top run 16 sign-off | met |
+| Slice setup at SS, hold at FF, extracted | no violation | +20.5 ps, +13.9 ps | cffa0ba, slice run 18 sign-off | met |
+| Record-update loop at SS | +50 ps reserve for the ECO | +65.9 ps | cd8e930, slice run 18 | met |
+| Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | cd8e930, slice run 18 | met |
+| Slice utilization and outline | 53%, 2:1 | 53.0% of the core, 125.28 x 62.64 um (2.000:1) | cffa0ba, slice run 18, `make check-floorplan-slice` | met |
+| SLVT share of cells | at most 32% | slice 20.1% (2,464 of 12,239 cells), top 20.3% (6,397 of 31,505 cells of its own) | cffa0ba, slice run 18 and top run 16 final databases, `make check-vt-slice check-vt-top` | met |
+| Routing layers | slices M1 to M6, the top to M7, M8 and M9 for power | slice: 0 nets above M6; top: 0 nets above M7, supply nets at most M9 | cffa0ba, sign-off routing check of slice run 18 and top run 16 | met |
+| Top channels | at most 12 um wide | widest 10.8 um between slices (the spine, 45.36 um, is not a channel) | cffa0ba, top run 16, `make check-floorplan-top` | met |
+| Static IR drop per rail, each level | 3% per rail, shared as 1% in the slice and 2% at the top | slice: VDD 0.43%, VSS 0.49%; top: VDD 0.57%, VSS 0.72% | cffa0ba, sign-off ir check of slice run 18 and top run 16 | met |
+| Scan chains | eight per slice, four at the top | slice: 8 chains, 1,394 flops shifted; top: 12 chains, the slices' 8 and 4 of its own, 16,338 flops shifted | cffa0ba, `make check-scan-slice check-scan-top` | met |
+| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, its figures renewed in the record (the run that compared failed only setup_slack_ns against run 16) | d06178f, slice run 18, `signoff run --record` | met |
+| Top outline | at most 106,720 um2 | 106,720 um2 | cffa0ba, top run 16 | met |
+| Top setup at SS, hold at FF, clock slew | no violation | setup +18.5 ps; hold -6.4 ps (func) and -8.0 ps (shift) at FF, on `ev_data` to `ev_in_data`; clock slew 88.8 ps at TT on 12 register pins (limit 60 ps) | cffa0ba, top run 16 sign-off | missed (pending) |
+| Top power | | 444.9 mW (each slice at 54.42 mW of its own run) | cffa0ba, top run 16 sign-off | figure |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (drc, lvs, ir and record, 17 of 17 against run 15b, among them); failed: slack (hold, pending), clocks (clock slew 88.8 ps at TT on 12 register pins, limit 60 ps, pending) and levels, which read the slice run that compared with the record before its renewal (runs/qar_top_signoff_run16.txt) | cffa0ba, top run 16, `signoff run` | open |
+| Flat timing, SS and FF, both modes | no violation, none across the level boundary | func SS +16.6 ps, func FF -6.4 ps (2 endpoints), shift SS +519.2 ps, shift FF -15.9 ps (10 endpoints); 0 boundary violations | cffa0ba, top run 16, `make flat-timing` | missed (pending) |
+| Top router memory | inside the machine | 32.3 GB peak, 8.2 GB least available | cffa0ba, top run 16 | met |
+| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +15.8 ps, hold +2.9 ps (SS) and +7.4 ps (FF); cells_added 448 (goal at most 500), nets_rerouted 10,900 (at most 13,500), cells_moved 0 | cffa0ba and fa4a936, slice ECO trial 14, `signoff run --record` | met |
+| ECO record-update loop at SS | spend at most the +50 ps reserve | +20.5 ps left | cffa0ba, slice ECO trial 14 | met |
+| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF FAIL, 28 passed (frozen 27 of 27, drc, lvs and record 17 of 17 among them); failed: slack and clocks, the frozen top's misses (pending), and levels, which read the ECO slice run that compared with the record before its renewal (runs/qar_top_signoff_eco_run16.txt) | cffa0ba, top run 16 with slice ECO trial 14, `signoff run` | open |
+| Flat timing with the ECO slice | no violation, none across the level boundary | func SS +15.8 ps, func FF -6.4 ps, shift SS +519.2 ps, shift FF -15.9 ps | cffa0ba, `make eco-flat-timing` | missed (pending) |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 18a137e, `.ci/run` | met |
+| `make signoff` from an empty build folder | pass, record compared | not run for the repaired design; release 1.0 passed 27 of 27 steps (runs/release_1.0.rst) | 66ff1f6, release run C | open |
+| Release 1.0 (RTL before the repairs) | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 66ff1f6, release run C | met |
+| Hand-off views | build from make, frozen and ECO | run 16: 18 files of each design built (a design not signed off); release 1.0: runs/handoff_frozen_manifest.txt and runs/handoff_eco_manifest.txt | cffa0ba, `make handoff` in the rebuild | met |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
-10,536 cells at synthesis (commit 2b90b60; 9,220 at the freeze). The
+10,594 cells at synthesis (slice run 18; 9,220 at the freeze). The
 requirements estimated 22,000 cells a slice; with eight slices, the largest
 count accepted, the estimate is not reached, and no logic is added to reach
 it. The locked limits therefore plan the slice at its measured size, with a
 ceiling of 18,500 cells, twice the 9,220 of the freeze. The top's own logic
-is 26,357 cells after placement in run 15 (estimate 17,000).
+is 26,511 cells after placement in run 16 (estimate 17,000).
 
 ## Weaknesses
 
 - The slice ECO's route rebuilds every wire of the slice, since a route
   with the other frozen wires held did not converge, and the router does
   not route, in a later call of the same session, a net that was held when
-  it first read the design (DRT-0218). The ECO spent the record-update
-  loop's reserve (+2.0 ps left at SS), so a later change on that loop has
-  no margin. Its buffer rule (a frozen driver near its capacitance limit,
-  or a logic cell with 8 new loads or more) was set from trial 12's two
-  failing nets, not derived.
+  it first read the design (DRT-0218). On slice run 18 the ECO leaves
+  +20.5 ps of the record-update loop's reserve at SS (trial 14), and its
+  hold at SS is +2.9 ps at sign-off. Its buffer rule (a frozen driver near
+  its capacitance limit, or a logic cell with 8 new loads or more) was set
+  from trial 12's two failing nets, not derived.
 - Trial 12 showed that the ECO's extraction, in a session of its own,
   counted vias at 0 ohm, 11.7 ps better than sign-off; it now takes the
   kit's via resistances and matched sign-off on that route. The frozen
   stages extract in sessions that load the kit's RC settings first; their
   own figures were not compared with sign-off's in this way.
-- The top's hold margin is small: +2.2 ps at FF at sign-off, and the
-  `scan_out[8]` fix rests on one hand-placed via move, which the sign-off
-  DRC and LVS runs passed.
+- The top's hold at FF is not closed in run 16 (Status, Open), and the
+  top's ECO stage has no step that adds hold delay on an input path. In
+  run 15b the margin was +2.2 ps, and the `scan_out[8]` fix rests on one
+  hand-placed via move, which the sign-off DRC and LVS runs passed.
+- The top's router used 32.3 GB in run 16, 8.6 GB more than in run 15, and
+  its memory guard's floor is the only protection of the work beside it.
+- The slices' records were renewed from runs with `--record`, whose
+  figures were not compared in the same run; the comparison waits for the
+  `make signoff` from an empty build folder.
 - No counter of LOST updates exists, so a dropped REJECT_LOST record shows
   only in EXC_DROPS (design review, R3-8).
 - OpenSTA drops the ASAP7 clock gate's clock arc when SE is held at 1, so
@@ -202,7 +219,7 @@ top's router is pinned at twelve and needs 40 GB of free memory to start.
 | `make check-flat-bad` | flat timing's bad-input case, on the routed databases |
 | `make slice-budgets` | the slice's port budgets and pin table measured on the routed top |
 | `make model` | the Murphi models of the record rules and the slice pipeline |
-| `make test-records` | the directed record cases (C6, C7 and the review cases) |
+| `make test-records` | the directed record cases (C6, C7, the review cases, `pend_nomatch` and `reset_leg_ready`) |
 | `make eco-tests` | the replace rule's directed cases on the patched RTL |
 | `make eco-slice eco-top` | the ECO on the frozen routed slice, and the top's GDS with the ECO slice |
 | `make handoff` | hand-off views of both levels, frozen and ECO |
