@@ -48,16 +48,19 @@ Closed:
   993d4c7): operations -max 700 / -min -17 ps, results -max 514 / -min -38
   ps, reset -max 354 / -min 0 ps.
 - Slice run 18 gives SIGNOFF PASS with 28 checks, with its figures renewed
-  in runs/signoff.csv (runs/qar_slice_signoff_run18.txt). Its run with the
-  record check comparing failed only setup_slack_ns against run 16's
-  figure. The record-update loop keeps +65.9 ps at SS for the ECO. Run 17
+  in runs/signoff.csv (runs/qar_slice_signoff_run18.txt). Its first run
+  with the record check comparing failed only setup_slack_ns against run
+  16's figure. Run again after the renewal, it gives SIGNOFF PASS with 29
+  checks, record 16 of 16 (runs/qar_slice_signoff_run18_compare.txt). The record-update loop keeps +65.9 ps at SS for the ECO. Run 17
   had left it at +48.1 ps, and the repair's claim term was moved to PEND's
   last select (runs/qar_slice_route.rst, section 7).
 - Slice ECO trial 14 on slice run 18 gives SIGNOFF PASS as `qar_slice-eco`
   with 29 checks, frozen among them, with its figures renewed
   (runs/qar_slice_eco_signoff_trial14.txt, runs/qar_slice_eco.rst, section
-  6). The ECO's scripts ran unchanged. Only its [frozen] table of removed
-  cells was written anew.
+  6). Run again after the renewal, it gives SIGNOFF PASS with 30 checks,
+  record 16 of 16 (runs/qar_slice_eco_signoff_trial14_compare.txt). The
+  ECO's scripts ran unchanged. Only its [frozen] table of removed cells was
+  written anew.
 - The ECO of the replace rule is specified in Specification, section 5.10,
   Interface, section 9, and the design review, section 5. Its RTL, model
   and test patches are under eco/. `make eco-slice` builds the changed
@@ -130,14 +133,14 @@ Each figure names the commit and the run that produced it.
 | Top channels | at most 12 um wide | widest 10.8 um between slices (the spine, 45.36 um, is not a channel) | cffa0ba, top run 16, `make check-floorplan-top` | met |
 | Static IR drop per rail, each level | 3% per rail, shared as 1% in the slice and 2% at the top | slice: VDD 0.43%, VSS 0.49%; top: VDD 0.57%, VSS 0.72% | cffa0ba, sign-off ir check of slice run 18 and top run 16 | met |
 | Scan chains | eight per slice, four at the top | slice: 8 chains, 1,394 flops shifted; top: 12 chains, the slices' 8 and 4 of its own, 16,338 flops shifted | cffa0ba, `make check-scan-slice check-scan-top` | met |
-| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, its figures renewed in the record (the run that compared failed only setup_slack_ns against run 16) | d06178f, slice run 18, `signoff run --record` | met |
+| Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, its figures renewed in the record (the run that compared failed only setup_slack_ns against run 16); run again comparing: SIGNOFF PASS, 29 checks, record 16 of 16 (runs/qar_slice_signoff_run18_compare.txt) | d06178f, slice run 18, `signoff run --record`, then `signoff run` | met |
 | Top outline | at most 106,720 um2 | 106,720 um2 | cffa0ba, top run 16 | met |
 | Top setup at SS, hold at FF, clock slew | no violation | setup +18.5 ps; hold -6.4 ps (func) and -8.0 ps (shift) at FF, on `ev_data` to `ev_in_data`; clock slew 88.8 ps at TT on 12 register pins (limit 60 ps) | cffa0ba, top run 16 sign-off | missed (pending) |
 | Top power | | 444.9 mW (each slice at 54.42 mW of its own run) | cffa0ba, top run 16 sign-off | figure |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (drc, lvs, ir and record, 17 of 17 against run 15b, among them); failed: slack (hold, pending), clocks (clock slew 88.8 ps at TT on 12 register pins, limit 60 ps, pending) and levels, which read the slice run that compared with the record before its renewal (runs/qar_top_signoff_run16.txt) | cffa0ba, top run 16, `signoff run` | open |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | func SS +16.6 ps, func FF -6.4 ps (2 endpoints), shift SS +519.2 ps, shift FF -15.9 ps (10 endpoints); 0 boundary violations | cffa0ba, top run 16, `make flat-timing` | missed (pending) |
 | Top router memory | inside the machine | 32.3 GB peak, 8.2 GB least available | cffa0ba, top run 16 | met |
-| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +15.8 ps, hold +2.9 ps (SS) and +7.4 ps (FF); cells_added 448 (goal at most 500), nets_rerouted 10,900 (at most 13,500), cells_moved 0 | cffa0ba and fa4a936, slice ECO trial 14, `signoff run --record` | met |
+| ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +15.8 ps, hold +2.9 ps (SS) and +7.4 ps (FF); cells_added 448 (goal at most 500), nets_rerouted 10,900 (at most 13,500), cells_moved 0 | cffa0ba and fa4a936, slice ECO trial 14, `signoff run --record`; run again comparing: SIGNOFF PASS, 30 checks, record 16 of 16 | met |
 | ECO record-update loop at SS | spend at most the +50 ps reserve | +20.5 ps left | cffa0ba, slice ECO trial 14 | met |
 | ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF FAIL, 28 passed (frozen 27 of 27, drc, lvs and record 17 of 17 among them); failed: slack and clocks, the frozen top's misses (pending), and levels, which read the ECO slice run that compared with the record before its renewal (runs/qar_top_signoff_eco_run16.txt) | cffa0ba, top run 16 with slice ECO trial 14, `signoff run` | open |
 | Flat timing with the ECO slice | no violation, none across the level boundary | func SS +15.8 ps, func FF -6.4 ps, shift SS +519.2 ps, shift FF -15.9 ps | cffa0ba, `make eco-flat-timing` | missed (pending) |
@@ -176,9 +179,6 @@ is 26,511 cells after placement in run 16 (estimate 17,000).
   hand-placed via move, which the sign-off DRC and LVS runs passed.
 - The top's router used 32.3 GB in run 16, 8.6 GB more than in run 15, and
   its memory guard's floor is the only protection of the work beside it.
-- The slices' records were renewed from runs with `--record`, whose
-  figures were not compared in the same run; the comparison waits for the
-  `make signoff` from an empty build folder.
 - No counter of LOST updates exists, so a dropped REJECT_LOST record shows
   only in EXC_DROPS (design review, R3-8).
 - OpenSTA drops the ASAP7 clock gate's clock arc when SE is held at 1, so
