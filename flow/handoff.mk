@@ -14,7 +14,7 @@ HANDOFF_SCRIPTS := flow/top/views.tcl flow/common/read_asap7.tcl
 # $(1) variant, $(2) the slice's views folder
 define top_views_rule
 $(TOP_VIEWS)/$(1)/hash: $(TOP_OUT)/final.odb $(2)/ROUTED FORCE
-	@flow/update_hash.sh $$@ $(TOP_OUT)/final.odb $(TOP_OUT)/route.spef $(TOP_SDC) \
+	@flow/update_hash.sh $$@ $(TOP_OUT)/final.odb $(TOP_OUT)/patch.spef $(TOP_SDC) \
 	  $(2)/qar_slice_ss.lib $(2)/qar_slice_tt.lib $(2)/qar_slice_ff.lib $(HANDOFF_SCRIPTS)
 
 $(TOP_VIEWS)/$(1)/READY: $(TOP_VIEWS)/$(1)/hash

@@ -9,15 +9,15 @@ BUILD ?= build
 FLAT_OUT           ?= $(BUILD)/flat_timing
 
 # The slice's final netlist is written after its electrical ECO, so the
-# matching parasitics are the ECO's and not the router's. The top's ECO
-# stage changes no wire but the output of a port buffer that becomes a hold
-# buffer, whose via moves 54 nm along its own track; the router's network of
-# that net still joins the same pins, so the top's parasitics are the
-# router's.
+# matching parasitics are the ECO's and not the router's. The top's are
+# the patch stage's extraction, made after its new cells were routed. The
+# top's ECO stage changes no wire after it but the output of a port buffer
+# that becomes a hold buffer, whose via moves 54 nm along its own track;
+# the extracted network of that net still joins the same pins.
 FLAT_SLICE_NETLIST ?= $(BUILD)/qar_slice/final.v
 FLAT_SLICE_SPEF    ?= $(BUILD)/qar_slice/eco.spef
 FLAT_TOP_NETLIST   ?= $(BUILD)/qar_top/final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/qar_top/route.spef
+FLAT_TOP_SPEF      ?= $(BUILD)/qar_top/patch.spef
 FLAT_CONSTRAINTS   ?= constraints
 FLAT_LIB_DIR       ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_SLICES        ?= 8

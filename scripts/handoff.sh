@@ -37,7 +37,7 @@ for corner in ss tt ff; do
   copy "$top_views/qar_top_$corner.lib" "$out/qar_top/qar_top_$corner.lib"
 done
 copy "$top/final.v"                   "$out/qar_top/qar_top.v"
-copy "$top/route.spef"                "$out/qar_top/qar_top.spef"
+copy "$top/patch.spef"                "$out/qar_top/qar_top.spef"
 copy constraints/qar_top_func.sdc     "$out/qar_top/qar_top_func.sdc"
 copy constraints/qar_top_shift.sdc    "$out/qar_top/qar_top_shift.sdc"
 

@@ -143,7 +143,8 @@ own() {
   step floorplan         make check-floorplan-slice check-floorplan-top $finals
   step vt_share          make check-vt-slice check-vt-top $finals
   step feed_points       make feed-points
-  step bad_inputs        make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad
+  step bad_inputs        make check-bad-inputs check-xcheck-bad check-latency-bad check-scan-bad check-scan-hop-bad check-flat-bad \
+                           check-patch-bad
   step record_cases      make test-records
 }
 own

@@ -117,7 +117,7 @@ set slice_lef     $build/qar_slice/views/qar_slice.lef
 set slice_netlist $build/qar_slice/final.v
 set slice_spef    $build/qar_slice/eco.spef
 set top_netlist   $build/qar_top/final.v
-set top_spef      $build/qar_top/route.spef
+set top_spef      $build/qar_top/patch.spef
 set register_file $lib_dir/fakeregfile_128x64.lib
 
 if {$session ni {slice top flat table}} {

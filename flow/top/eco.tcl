@@ -6,9 +6,9 @@
 set out $::env(TOP_OUT)
 set reports $out/reports
 set_thread_count $::env(THREADS)
-source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/patch_common.tcl
 
-eco_read_corner $out/route.odb SS $::env(TOP_SDC)
+top_read_corner $out/patch.odb SS $::env(TOP_SDC) sdc_first $::env(TOP_SPEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

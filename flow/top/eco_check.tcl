@@ -6,9 +6,9 @@
 set out $::env(TOP_OUT)
 set reports $out/reports
 set_thread_count $::env(THREADS)
-source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/patch_common.tcl
 
-eco_read_corner $out/eco.odb SS $::env(TOP_SDC)
+top_read_corner $out/eco.odb SS $::env(TOP_SDC) sdc_first $::env(TOP_SPEF)
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt

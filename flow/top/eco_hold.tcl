@@ -7,9 +7,9 @@ set out $::env(TOP_OUT)
 set reports $out/reports
 set mode $::env(TOP_ECO_MODE)
 set_thread_count $::env(THREADS)
-source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/patch_common.tcl
 
-eco_read_corner $::env(TOP_ECO_IN) FF $::env(TOP_ECO_SDC) spef_first
+top_read_corner $::env(TOP_ECO_IN) FF $::env(TOP_ECO_SDC) spef_first $::env(TOP_SPEF)
 
 set block [ord::get_db_block]
 set swaps [eco_read_swaps $reports/eco_swaps.txt]
@@ -22,14 +22,8 @@ set hold_before [sta::worst_slack -min]
 
 # A swapped cell on a path under the margin steps back toward its routed
 # flavor, hold cells first, until the path meets the margin. No cell goes
-# past the flavor that it had in the routed database.
-proc endpoint_hold {pin} {
-  set path_ends [find_timing_paths -path_delay min -to [get_pins $pin]]
-  if {[llength $path_ends] == 0} {
-    error "eco: no hold path to $pin"
-  }
-  return [[lindex $path_ends 0] slack]
-}
+# past the flavor that it had in the routed database (endpoint_hold is in
+# patch_common.tcl).
 
 proc flavor_rank {master} {
   regexp {_(L|R|SL)$} $master -> flavor
@@ -91,8 +85,9 @@ foreach path $paths {
 # slowest flavor: in top run 15, chain 8 ends on pos_out_data[76], whose
 # clock comes 52 ps at FF before the budget's reference, and sign-off read
 # -4.4 ps at scan_out[8]. The port's own buffer then becomes the hold buffer
-# of the same size (eco_port_hold_swap), which keeps the input wire and
-# moves the output via along its track, so that no other wire changes.
+# of the same size (patch_port_hold_swap), which keeps the input wire and,
+# where the output via is off the bar that both masters' outputs share,
+# moves it along its track, so that no other wire changes.
 set port_swaps {}
 set port_ends [find_timing_paths -path_delay min -to [all_outputs] \
   -slack_max [expr {$hold_margin * 1e12}] -group_path_count 100 -endpoint_path_count 1]
@@ -114,7 +109,7 @@ foreach port_pin $port_pins {
     error "eco: no driver on $endpoint"
   }
   set before [[$driver getMaster] getName]
-  eco_port_hold_swap $driver
+  patch_port_hold_swap $driver
   set slack [[lindex [find_timing_paths -path_delay min -to $port_pin] 0] slack]
   lappend port_swaps "[$driver getName] $before [[$driver getMaster] getName] [format %.1f [expr {$slack * 1e12}]]"
   if {$slack < $hold_margin} {

@@ -9,6 +9,7 @@ TOP_SDC       ?= constraints/qar_top_func.sdc
 TOP_SLICE_LEF ?= $(BUILD)/qar_slice/views/qar_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/qar_slice/views/qar_slice_ss.lib
 TOP_SLICE_FF_LIB ?= $(BUILD)/qar_slice/views/qar_slice_ff.lib
+TOP_SLICE_TT_LIB ?= $(BUILD)/qar_slice/views/qar_slice_tt.lib
 TOP_SLICE_GDS ?= $(BUILD)/qar_slice/final.gds
 
 ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
@@ -32,6 +33,11 @@ TOP_FF_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VTS),$(wildcard $
                $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                $(TOP_SLICE_FF_LIB)
 
+# TT serves the patch stage, which reads clock slews where sign-off reads them
+TOP_TT_LIBS := $(foreach vt,$(TOP_VTS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+               $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+               $(TOP_SLICE_TT_LIB)
+
 # TOP_FINAL_SOURCE=route builds the final database from the routed one, with
 # the router's markers left in it and listed
 TOP_FINAL_SOURCE ?= eco
@@ -40,7 +46,8 @@ TOP_FINAL_STAGE  := $(if $(filter route,$(TOP_FINAL_SOURCE)),route,eco)
 TOP_ENV := TOP_OUT=$(TOP_OUT) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
            TOP_FINAL_STAGE=$(TOP_FINAL_STAGE) \
            TOP_LEFS="$(TOP_LEFS)" TOP_SS_LIBS="$(TOP_SS_LIBS)" \
-           TOP_FF_LIBS="$(TOP_FF_LIBS)" \
+           TOP_FF_LIBS="$(TOP_FF_LIBS)" TOP_TT_LIBS="$(TOP_TT_LIBS)" \
+           TOP_SPEF=$(TOP_OUT)/patch.spef \
            TOP_DONT_USE="$(TOP_DONT_USE)"
 
 # Each stage runs in its own session and stops the build on a Tcl error. A
@@ -52,7 +59,8 @@ define top_openroad
 	  2>&1 | tee $(TOP_OUT)/logs/$(1).log || { rm -f $@; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-place-report top-cts top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-place-report top-cts top-route top-patch \
+        top-eco top-final
 
 top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/floorplan.odb
@@ -61,6 +69,7 @@ top-place: $(TOP_OUT)/place.odb
 top-place-report: $(TOP_OUT)/reports/congestion.rpt
 top-cts: $(TOP_OUT)/cts.odb
 top-route: $(TOP_OUT)/route.odb
+top-patch: $(TOP_OUT)/patch.odb
 top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.gds
 
@@ -96,13 +105,21 @@ $(TOP_OUT)/hash/route: FORCE | $(TOP_OUT)/cts.odb
 	@flow/update_hash.sh $@ $(TOP_OUT)/cts.odb flow/top/route.tcl flow/top/hold_cells.tcl \
 	  flow/top/route_guard.sh
 
-# The ECO stage reads the router's markers, the extracted parasitics and
-# both modes' constraints too
+# The patch stage reads the router's extraction, both modes' constraints
+# and the views of the three corners; the ECO stage reads the patch's
+# database and extraction and the router's markers
 TOP_SHIFT_SDC ?= constraints/qar_top_shift.sdc
-TOP_ECO_TCL   := $(addprefix flow/top/,eco.tcl eco_hold.tcl eco_check.tcl eco_common.tcl)
+TOP_PATCH_TCL := $(addprefix flow/top/,patch_hold.tcl patch_place.tcl patch_route.tcl \
+                   patch_merge.tcl patch_extract.tcl patch_check.tcl patch_common.tcl eco_common.tcl) \
+                 eco/scripts/wire_shapes.tcl
+TOP_ECO_TCL   := $(addprefix flow/top/,eco.tcl eco_hold.tcl eco_check.tcl eco_common.tcl patch_common.tcl)
 
-$(TOP_OUT)/hash/eco: FORCE | $(TOP_OUT)/route.odb
-	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb $(TOP_OUT)/route.spef \
+$(TOP_OUT)/hash/patch: FORCE | $(TOP_OUT)/route.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/route.odb $(TOP_OUT)/route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(TOP_SLICE_LIB) $(TOP_SLICE_TT_LIB) $(TOP_SLICE_FF_LIB) $(TOP_PATCH_TCL)
+
+$(TOP_OUT)/hash/eco: FORCE | $(TOP_OUT)/patch.odb
+	@flow/update_hash.sh $@ $(TOP_OUT)/patch.odb $(TOP_OUT)/patch.spef \
 	  $(TOP_OUT)/reports/route_drc.rpt $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_TCL)
 
 $(TOP_OUT)/hash/final: FORCE | $(TOP_OUT)/$(TOP_FINAL_STAGE).odb
@@ -169,6 +186,55 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) flow/top/route_guard.sh \
 	  $(TOP_OUT)/logs/route.log $(TOP_OUT)/reports/route_memory.rpt $(TOP_ROUTE_MEMORY_GB) \
 	  -- openroad -no_init -exit flow/top/route.tcl || { tail -n 30 $(TOP_OUT)/logs/route.log; rm -f $@; exit 1; }
+
+# The patch stage adds hold delay on input port paths at FF in each mode
+# (port buffer swaps, and hold buffers where those are not enough), buffers
+# far register clock pins over the target slew at TT, places the new cells
+# with every other cell locked, routes their nets with every other wire
+# held, and extracts the result; then it times that at TT and at FF in
+# both modes. Each session loads one corner and one mode.
+define top_patch_session
+	set -o pipefail; $(TOP_ENV) $(2) openroad -no_init -exit flow/top/$(1).tcl 2>&1 \
+	  | tee $(TOP_OUT)/logs/$(1)$(3).log || { rm -f $(TOP_OUT)/patch.odb; exit 1; }
+endef
+
+$(TOP_OUT)/patch.odb: $(TOP_OUT)/hash/patch
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	rm -f $@ $(TOP_OUT)/patch.spef $(TOP_OUT)/patch_func.odb $(TOP_OUT)/patch_hold.odb \
+	  $(TOP_OUT)/patch_wires.txt $(TOP_OUT)/reports/patch_nets.txt
+	$(call top_patch_session,patch_hold,TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC) \
+	  TOP_PATCH_IN=$(TOP_OUT)/route.odb TOP_PATCH_OUT=$(TOP_OUT)/patch_func.odb,_func)
+	$(call top_patch_session,patch_hold,TOP_PATCH_MODE=shift TOP_PATCH_SDC=$(TOP_SHIFT_SDC) \
+	  TOP_PATCH_IN=$(TOP_OUT)/patch_func.odb TOP_PATCH_OUT=$(TOP_OUT)/patch_hold.odb,_shift)
+	$(call top_patch_session,patch_place,THREADS=$(TOP_ROUTE_THREADS),)
+	$(call top_patch_session,patch_route,THREADS=$(TOP_ROUTE_THREADS),)
+	$(call top_patch_session,patch_merge,,)
+	$(call top_patch_session,patch_extract,,)
+	$(call top_patch_session,patch_check,TOP_PATCH_CORNER=TT TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC),_tt_func)
+	$(call top_patch_session,patch_check,TOP_PATCH_CORNER=FF TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC),_ff_func)
+	$(call top_patch_session,patch_check,TOP_PATCH_CORNER=FF TOP_PATCH_MODE=shift TOP_PATCH_SDC=$(TOP_SHIFT_SDC),_ff_shift)
+
+# The patch stage's timing check, seen to fail on the routed database before
+# the patch, whose 12 register clock pins over the slew limit at TT and hold
+# misses at FF in the shift mode top run 16 recorded (runs/qar_top_route.rst,
+# section 16), and to pass on the patched one. Should a routed database come
+# without those misses, its cases fail here and want another bad input.
+PATCH_CASES := $(BUILD)/checks/patch_cases
+.PHONY: check-patch-bad
+check-patch-bad: $(TOP_OUT)/patch.odb
+	rm -rf $(PATCH_CASES)
+	mkdir -p $(PATCH_CASES)
+	$(TOP_ENV) TOP_PATCH_REPORTS=$(PATCH_CASES) TOP_PATCH_DB=$(TOP_OUT)/route.odb \
+	  TOP_PATCH_SPEF=$(TOP_OUT)/route.spef TOP_PATCH_CORNER=TT TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC) \
+	  tests/cases/expect.sh patch_routed_tt $(PATCH_CASES)/patch_routed_tt.log fail \
+	  "register clock pins over 60.0 ps at TT" -- openroad -no_init -exit flow/top/patch_check.tcl
+	$(TOP_ENV) TOP_PATCH_REPORTS=$(PATCH_CASES) TOP_PATCH_DB=$(TOP_OUT)/route.odb \
+	  TOP_PATCH_SPEF=$(TOP_OUT)/route.spef TOP_PATCH_CORNER=FF TOP_PATCH_MODE=shift TOP_PATCH_SDC=$(TOP_SHIFT_SDC) \
+	  tests/cases/expect.sh patch_routed_ff $(PATCH_CASES)/patch_routed_ff.log fail \
+	  "hold misses at FF in shift" -- openroad -no_init -exit flow/top/patch_check.tcl
+	$(TOP_ENV) TOP_PATCH_REPORTS=$(PATCH_CASES) TOP_PATCH_CORNER=TT TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC) \
+	  tests/cases/expect.sh patch_good_tt $(PATCH_CASES)/patch_good_tt.log pass \
+	  "patch_check: passed at TT in func" -- openroad -no_init -exit flow/top/patch_check.tcl
 
 # The ECO stage changes no wire. It removes the grid's via stacks at the
 # router's markers and swaps threshold voltage flavors at SS, takes swaps

@@ -52,7 +52,7 @@ tee -variable sdc_log [list read_sdc $views/qar_top_views_$name.sdc]
 if {[regexp -line {^\[WARNING STA-[0-9]+\].*$} $sdc_log line]} {
   error "views: SDC: $line"
 }
-read_spef $out/route.spef
+read_spef $out/patch.spef
 
 write_timing_model -library_name qar_top_$name -cell_name qar_top $views/qar_top_$name.lib
 if {$corner eq "SS"} {
