@@ -28,8 +28,9 @@ proc layer {name} {
 }
 
 proc build_wire {net ops} {
+  # A net that a later round of the route freed keeps its wire here
   if {[$net getWire] ne "NULL"} {
-    error "patch_merge: net [$net getName] already has wire"
+    odb::dbWire_destroy [$net getWire]
   }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]

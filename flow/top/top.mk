@@ -191,8 +191,12 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/hash/route
 # (port buffer swaps, and hold buffers where those are not enough), buffers
 # far register clock pins over the target slew at TT, places the new cells
 # with every other cell locked, routes their nets with every other wire
-# held, and extracts the result; then it times that at TT and at FF in
-# both modes. Each session loads one corner and one mode.
+# held, in rounds until the router's checker finds no new marker, and
+# extracts the result; then it times that at TT and at FF in both modes. Each session loads one corner and one mode.
+# The patch's route runs in rounds, each a session of its own, until one
+# leaves no new marker (flow/top/patch_route.tcl)
+TOP_PATCH_ROUNDS := 4
+
 define top_patch_session
 	set -o pipefail; $(TOP_ENV) $(2) openroad -no_init -exit flow/top/$(1).tcl 2>&1 \
 	  | tee $(TOP_OUT)/logs/$(1)$(3).log || { rm -f $(TOP_OUT)/patch.odb; exit 1; }
@@ -201,13 +205,20 @@ endef
 $(TOP_OUT)/patch.odb: $(TOP_OUT)/hash/patch
 	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
 	rm -f $@ $(TOP_OUT)/patch.spef $(TOP_OUT)/patch_func.odb $(TOP_OUT)/patch_hold.odb \
-	  $(TOP_OUT)/patch_wires.txt $(TOP_OUT)/reports/patch_nets.txt
+	  $(TOP_OUT)/patch_wires.txt $(TOP_OUT)/reports/patch_nets.txt $(TOP_OUT)/patch_route_*.def \
+	  $(TOP_OUT)/patch_free_*.txt $(TOP_OUT)/patch_routed_*.txt
 	$(call top_patch_session,patch_hold,TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC) \
 	  TOP_PATCH_IN=$(TOP_OUT)/route.odb TOP_PATCH_OUT=$(TOP_OUT)/patch_func.odb,_func)
 	$(call top_patch_session,patch_hold,TOP_PATCH_MODE=shift TOP_PATCH_SDC=$(TOP_SHIFT_SDC) \
 	  TOP_PATCH_IN=$(TOP_OUT)/patch_func.odb TOP_PATCH_OUT=$(TOP_OUT)/patch_hold.odb,_shift)
 	$(call top_patch_session,patch_place,THREADS=$(TOP_ROUTE_THREADS),)
-	$(call top_patch_session,patch_route,THREADS=$(TOP_ROUTE_THREADS),)
+	set -o pipefail; for session in check:0 $$(seq -f route:%g $(TOP_PATCH_ROUNDS) | sed 's/\(route:\)\(.*\)/\1\2 check:\2/'); do \
+	  [ -f $(TOP_OUT)/patch_wires.txt ] && break; \
+	  $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) TOP_PATCH_STEP=$${session%%:*} TOP_PATCH_ROUND=$${session##*:} \
+	    TOP_PATCH_ROUNDS=$(TOP_PATCH_ROUNDS) openroad -no_init -exit flow/top/patch_route.tcl 2>&1 \
+	    | tee $(TOP_OUT)/logs/patch_$${session%%:*}_$${session##*:}.log \
+	    || { rm -f $(TOP_OUT)/patch.odb; exit 1; }; \
+	done; test -f $(TOP_OUT)/patch_wires.txt
 	$(call top_patch_session,patch_merge,,)
 	$(call top_patch_session,patch_extract,,)
 	$(call top_patch_session,patch_check,TOP_PATCH_CORNER=TT TOP_PATCH_MODE=func TOP_PATCH_SDC=$(TOP_SDC),_tt_func)
