@@ -33,7 +33,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set summary [dict create]
 set slew_target 50.0
-set halo [expr {round(1.0 * $dbu)}]
+set free_reach [expr {round(1.0 * $dbu)}]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -158,8 +158,8 @@ dict set summary nets_changed [dict size $touched]
 set new_boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
-  lappend new_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend new_boxes [list [expr {[$box xMin] - $free_reach}] [expr {[$box yMin] - $free_reach}] \
+    [expr {[$box xMax] + $free_reach}] [expr {[$box yMax] + $free_reach}]]
 }
 set neighbours 0
 foreach net [$block getNets] {
