@@ -31,6 +31,11 @@ differ from the frozen ones only through the slice's timing views. The
 ECO slice's record-update loop keeps +2.0 ps of setup at SS, where the
 frozen slice kept +72.5 ps.
 
+From top run 16b on, the top's SPEF is the extraction of its patch stage
+(runs/qar_top_route.rst, section 17), made after the stage's new cells
+were routed; the ECO stage's port buffer swaps after it change no net's
+pins.
+
 2. Views
 ========
 
@@ -108,7 +113,11 @@ from slice to slice, chains 8 to 10 hold the top's own ``clk`` flops, and
 chain 11 holds the ``cfg_clk`` flops alone. ``make check-scan-top`` shifts
 every chain of the final netlist. The port buffer of ``scan_out[8]`` is a
 hold buffer (HB2xp67), since chain 8 ends on an early-clocked position flop
-(runs/qar_top_route.rst, section 15).
+(runs/qar_top_route.rst, section 15). From top run 16b on, the port
+buffers of 15 ``ev_data`` inputs are hold buffers too, and bits 5, 83 and
+84 carry one more hold buffer (HB4xp67) beside their register, since the
+event input registers sit on a late clock leaf (runs/qar_top_route.rst,
+section 17).
 
 Top ports and budgets
 ---------------------

@@ -84,6 +84,9 @@ top   16       cffa0ba  clock tree   -21.8           -113.9   +14.6     n/a     
 top   16       cffa0ba  GRT repair   +30.0           n/a      -9.2      0                 n/a  n/a
 top   16       cffa0ba  routed       +8.3            0        -8.6      0                 1    n/a
 top   16       cffa0ba  ECO          +19.3           0        -6.4      n/a               0    n/a
+top   16b      884b045  patch        n/a             n/a      +1.2      n/a               0    n/a
+top   16b      884b045  ECO          +17.7           0        +2.3      n/a               0    n/a
+top   16b      884b045  sign-off     +16.0           0        +2.3      n/a               0    4,651
 ===== ======== ======== ============ =============== ======== ========= ================= ==== ===============
 
 Slice cell area is the placed standard-cell area from the placement summary,
@@ -120,7 +123,13 @@ run 16 were built by ``make signoff THREADS=12`` in the working build
 folder on the flow inputs of commit cffa0ba, with slice ECO trial 14
 beside top run 16's router (runs/qar_slice_route.rst, section 7;
 runs/qar_top_route.rst, section 16). Top run 16's ECO row gives hold in
-the func mode at FF; the shift mode read -15.9 ps there.
+the func mode at FF; the shift mode read -15.9 ps there. Top run 16b is
+run 16's routed database taken through the patch stage and the ECO and
+final stages again (``make top-final THREADS=8``, commit 884b045; section
+17 there). Its patch row gives hold at FF in the shift mode on the
+patch's extraction (func +2.3 ps) and the markers that the router's
+checker found new after the last round; its ECO row gives hold in func
+(shift +1.1 ps).
 
 Release 1.0 rebuilt every layout in a fresh clone from an empty build
 folder; its runs are in runs/release_1.0.rst. Each layout repeated the

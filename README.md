@@ -26,13 +26,15 @@ After it, two defects of the frozen RTL were repaired and the slice took
 the port budgets derived on the routed top (F1). Both levels and the ECO
 slice were therefore built again from synthesis in the working build folder
 by `make signoff THREADS=12` on the flow inputs of commit cffa0ba: slice run
-18, top run 16 and slice ECO trial 14. The slices are signed off. The top
-is routed with setup met, but misses hold at FF on a few event inputs and
-the clock slew limit at TT on 12 register clock pins, so `qar_top` and
-`qar_top-eco` are not signed off (signoff/pending). Until
-they are, and until one `make signoff` from an empty build folder passes
-at one commit, the signed-off design is release 1.0, which lacks the two
-repairs.
+18, top run 16 and slice ECO trial 14. The slices are signed off. Top run
+16 missed hold at FF on a few event inputs and the clock slew limit at TT
+on 12 register clock pins. The top's patch stage (commits f7f4200 and
+884b045, `make top-patch`) repairs both on the routed database, and its
+result, top run 16b, gives SIGNOFF PASS as `qar_top` (30 checks) and as
+`qar_top-eco` (31 checks) in the working build folder
+(runs/qar_top_route.rst, section 17). Until one `make signoff` from an
+empty build folder passes at one commit, the released design is release
+1.0, which lacks the two repairs.
 
 Closed:
 
@@ -77,26 +79,28 @@ Closed:
   boundary.
 - The four-state reset check runs on the synthesized netlists (Icarus 13
   refuses parts of the RTL).
+- The top's hold at FF and clock slew at TT (top run 16b: the patch stage
+  on top run 16's routed database). The event input registers sat on
+  clock leaves fed over an 80 um wire, 87 ps after the budget's reference
+  register at FF; 15 port buffers became hold buffers of the same
+  footprint and 3 hold buffers were added. The 12 register clock pins
+  over the slew limit hung 70 to 100 um from their tree buffers on
+  `u_exc_select`'s gated capture clock; 4 clock buffers now drive them
+  from their centroids. 333 nets were routed with every other wire held,
+  in three rounds: the router does not judge corner spacing against held
+  wiring, and the first patch failed sign-off's routing check and DRC
+  deck on 22 corner spacings (runs/qar_top_signoff_run16b_first.txt), so
+  after each round the router's checker reads the whole die and frees the
+  nets of each new marker for the next round.
 
 Open:
 
-- Top run 16 hold at FF. After the top's ECO stage, setup at SS is +19.3
-  ps, but flat timing reads -6.4 ps (func) on `ev_data[5]` to
-  `ev_in_data[5]` and -1.6 ps on bit 83, and the shift mode reads -15.9 ps
-  on bit 5 with four endpoints below zero. These input registers sit on a
-  late leaf of the clock tree (`clkbuf_leaf_13_clk_regs`, 62.7 ps at FF),
-  87 ps after the budget's reference register, and their input paths
-  already hold two hold buffers each. The ECO stage only steps back its own
-  swaps and swaps output port buffers, so nothing there repairs these
-  paths. The top's sign-off figures and the pending rows are in
-  runs/qar_top_route.rst, section 16.
-- Top run 16's clock slew at TT: 88.8 ps on 12 of 5,193 register clock
-  pins (limit 60 ps), the worst at `u_exc_select/lost_fields_taken[45]`.
-  The cause was not traced in this session.
-- The records of `qar_top` and `qar_top-eco` keep run 15b's figures until
-  the top is signed off (top run 16 compared 17 of 17 within them).
 - `make signoff` from an empty build folder at one commit, and the release
-  after it, wait for the top.
+  after it (about five hours at twelve threads), were not run in this
+  session; the patch stage has run only in the working build folder, on
+  top run 16's routed database.
+- The tops' rows of runs/signoff.csv keep run 15b's figures: top run 16b
+  compared 17 of 17 within them, and `make record` was not run on it.
 - F4: the top's router peaked at 32.3 GB of resident memory in run 16
   (23.7 GB in run 15), with 8.2 GB least available beside the ECO slice and
   the slices' sign-off runs. The guard's 40 GB at the start held, but the
@@ -123,31 +127,31 @@ Each figure names the commit and the run that produced it.
 | Record model | every model passes at its stated size | record 614,725 states, VERSIONS=4 passes | 0c63329, `make model` | met |
 | Directed record cases | pass | 12 of 12 | e349a47, `make test-records` | met |
 | Repairs of PEND and of `leg_ready` in reset | a case that fails before each repair and passes after it | `pend_nomatch` 9 mismatches before, pass after; `reset_leg_ready` 32 before, pass after; both pass on the ECO's RTL | e349a47 and cffa0ba, `make test-records`, `make eco-tests` | met |
-| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | cffa0ba, top run 16 sign-off | met |
+| Bench, coverage, mutants (top) | pass | bench 16 of 16, coverage and mutants pass | 884b045, top run 16b sign-off | met |
 | Slice setup at SS, hold at FF, extracted | no violation | +20.5 ps, +13.9 ps | cffa0ba, slice run 18 sign-off | met |
 | Record-update loop at SS | +50 ps reserve for the ECO | +65.9 ps | cd8e930, slice run 18 | met |
 | Slice outline | frozen, at most 7,848 um2 | 125.28 x 62.64 um (7,847.5 um2) | cd8e930, slice run 18 | met |
 | Slice utilization and outline | 53%, 2:1 | 53.0% of the core, 125.28 x 62.64 um (2.000:1) | cffa0ba, slice run 18, `make check-floorplan-slice` | met |
-| SLVT share of cells | at most 32% | slice 20.1% (2,464 of 12,239 cells), top 20.3% (6,397 of 31,505 cells of its own) | cffa0ba, slice run 18 and top run 16 final databases, `make check-vt-slice check-vt-top` | met |
-| Routing layers | slices M1 to M6, the top to M7, M8 and M9 for power | slice: 0 nets above M6; top: 0 nets above M7, supply nets at most M9 | cffa0ba, sign-off routing check of slice run 18 and top run 16 | met |
-| Top channels | at most 12 um wide | widest 10.8 um between slices (the spine, 45.36 um, is not a channel) | cffa0ba, top run 16, `make check-floorplan-top` | met |
-| Static IR drop per rail, each level | 3% per rail, shared as 1% in the slice and 2% at the top | slice: VDD 0.43%, VSS 0.49%; top: VDD 0.57%, VSS 0.72% | cffa0ba, sign-off ir check of slice run 18 and top run 16 | met |
+| SLVT share of cells | at most 32% | slice 20.1% (2,464 of 12,239 cells), top 20.3% | cffa0ba, slice run 18 final database; 884b045, top run 16b final database; `make check-vt-slice check-vt-top` | met |
+| Routing layers | slices M1 to M6, the top to M7, M8 and M9 for power | slice: 0 nets above M6; top: 0 nets above M7, supply nets at most M9 | cffa0ba and 884b045, sign-off routing check of slice run 18 and top run 16b | met |
+| Top channels | at most 12 um wide | widest 10.8 um between slices (the spine, 45.36 um, is not a channel) | 31da905, top run 16b final database, `check_floorplan.tcl` | met |
+| Static IR drop per rail, each level | 3% per rail, shared as 1% in the slice and 2% at the top | slice: VDD 0.43%, VSS 0.49%; top: VDD 0.57%, VSS 0.72% | cffa0ba and 884b045, sign-off ir check of slice run 18 and top run 16b | met |
 | Scan chains | eight per slice, four at the top | slice: 8 chains, 1,394 flops shifted; top: 12 chains, the slices' 8 and 4 of its own, 16,338 flops shifted | cffa0ba, `make check-scan-slice check-scan-top` | met |
 | Slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, its figures renewed in the record (the run that compared failed only setup_slack_ns against run 16); run again comparing: SIGNOFF PASS, 29 checks, record 16 of 16 (runs/qar_slice_signoff_run18_compare.txt) | d06178f, slice run 18, `signoff run --record`, then `signoff run` | met |
 | Top outline | at most 106,720 um2 | 106,720 um2 | cffa0ba, top run 16 | met |
-| Top setup at SS, hold at FF, clock slew | no violation | setup +18.5 ps; hold -6.4 ps (func) and -8.0 ps (shift) at FF, on `ev_data` to `ev_in_data`; clock slew 88.8 ps at TT on 12 register pins (limit 60 ps) | cffa0ba, top run 16 sign-off | missed (pending) |
-| Top power | | 444.9 mW (each slice at 54.42 mW of its own run) | cffa0ba, top run 16 sign-off | figure |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (drc, lvs, ir and record, 17 of 17 against run 15b, among them); failed: slack (hold, pending), clocks (clock slew 88.8 ps at TT on 12 register pins, limit 60 ps, pending) and levels, which read the slice run that compared with the record before its renewal (runs/qar_top_signoff_run16.txt) | cffa0ba, top run 16, `signoff run` | open |
-| Flat timing, SS and FF, both modes | no violation, none across the level boundary | func SS +16.6 ps, func FF -6.4 ps (2 endpoints), shift SS +519.2 ps, shift FF -15.9 ps (10 endpoints); 0 boundary violations | cffa0ba, top run 16, `make flat-timing` | missed (pending) |
+| Top setup at SS, hold at FF, clock slew | no violation | setup +16.0 ps, hold +2.3 ps (both modes, all corners); clock slew 35.6 ps at TT, 0 of 5,193 register clock pins over 60 ps. Top run 16 before the patch: hold -6.4 ps (func) and -8.0 ps (shift), clock slew 88.8 ps on 12 pins | 884b045, top run 16b sign-off (runs/qar_top_signoff_run16b.txt) | met |
+| Top power | | 444.9 mW (each slice at 54.42 mW of its own run) | 884b045, top run 16b sign-off | figure |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (drc, lvs, routing, ir, levels and record, 17 of 17 within run 15b's figures, among them). The first patch (f7f4200, one route round) failed only routing and drc, on 22 corner spacings (runs/qar_top_signoff_run16b_first.txt) | 884b045, top run 16b, `signoff run` (runs/qar_top_signoff_run16b.txt) | met |
+| Flat timing, SS and FF, both modes | no violation, none across the level boundary | func SS +16.0 ps, func FF +2.3 ps, shift SS +519.2 ps, shift FF +1.4 ps; 0 boundary violations (top run 16 before the patch: func FF -6.4 ps, shift FF -15.9 ps) | 884b045, top run 16b, `make flat-timing` (runs/flat_timing_run16b.txt) | met |
 | Top router memory | inside the machine | 32.3 GB peak, 8.2 GB least available | cffa0ba, top run 16 | met |
 | ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +15.8 ps, hold +2.9 ps (SS) and +7.4 ps (FF); cells_added 448 (goal at most 500), nets_rerouted 10,900 (at most 13,500), cells_moved 0 | cffa0ba and fa4a936, slice ECO trial 14, `signoff run --record`; run again comparing: SIGNOFF PASS, 30 checks, record 16 of 16 | met |
 | ECO record-update loop at SS | spend at most the +50 ps reserve | +20.5 ps left | cffa0ba, slice ECO trial 14 | met |
-| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF FAIL, 28 passed (frozen 27 of 27, drc, lvs and record 17 of 17 among them); failed: slack and clocks, the frozen top's misses (pending), and levels, which read the ECO slice run that compared with the record before its renewal (runs/qar_top_signoff_eco_run16.txt) | cffa0ba, top run 16 with slice ECO trial 14, `signoff run` | open |
-| Flat timing with the ECO slice | no violation, none across the level boundary | func SS +15.8 ps, func FF -6.4 ps, shift SS +519.2 ps, shift FF -15.9 ps | cffa0ba, `make eco-flat-timing` | missed (pending) |
-| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 18a137e, `.ci/run` | met |
+| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 31 checks (frozen, drc, lvs, routing, levels and record 17 of 17 among them); power 445.0 mW | 884b045, top run 16b with slice ECO trial 14, `signoff run` (runs/qar_top_signoff_eco_run16b.txt) | met |
+| Flat timing with the ECO slice | no violation, none across the level boundary | func SS +15.8 ps, func FF +2.3 ps, shift SS +519.2 ps, shift FF +1.4 ps | 884b045, top run 16b with slice ECO trial 14, flat timing with the ECO slice's netlist and parasitics (runs/flat_timing_eco_run16b.txt) | met |
+| CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 884b045, `.ci/run` | met |
 | `make signoff` from an empty build folder | pass, record compared | not run for the repaired design; release 1.0 passed 27 of 27 steps (runs/release_1.0.rst) | 66ff1f6, release run C | open |
 | Release 1.0 (RTL before the repairs) | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 66ff1f6, release run C | met |
-| Hand-off views | build from make, frozen and ECO | run 16: 18 files of each design built (a design not signed off); release 1.0: runs/handoff_frozen_manifest.txt and runs/handoff_eco_manifest.txt | cffa0ba, `make handoff` in the rebuild | met |
+| Hand-off views | build from make, frozen and ECO | not built on top run 16b; run 16: 18 files of each design built (a design not signed off); release 1.0: runs/handoff_frozen_manifest.txt and runs/handoff_eco_manifest.txt | cffa0ba, `make handoff` in the rebuild | open |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
@@ -173,10 +177,33 @@ is 26,511 cells after placement in run 16 (estimate 17,000).
   kit's via resistances and matched sign-off on that route. The frozen
   stages extract in sessions that load the kit's RC settings first; their
   own figures were not compared with sign-off's in this way.
-- The top's hold at FF is not closed in run 16 (Status, Open), and the
-  top's ECO stage has no step that adds hold delay on an input path. In
-  run 15b the margin was +2.2 ps, and the `scan_out[8]` fix rests on one
-  hand-placed via move, which the sign-off DRC and LVS runs passed.
+- The top's patch stage repairs at the end what the clock tree builder
+  left: a late leaf for the event input registers and far-flung sinks on
+  the gated capture clock of `u_exc_select`. It repairs only those two
+  kinds (hold from an input port, register clock slew); a miss of another
+  kind would stop its check. Its thresholds (2 ps of hold, 50 ps of clock
+  slew at TT, a 1 um halo of freed nets) were set from run 16's figures,
+  not derived, and the hold it leaves is thin (shift at FF +1.4 ps in flat
+  timing). Port buffer swaps move a via onto the shared output bar, a
+  hand-written wire edit that the sign-off DRC and LVS runs read.
+- Clock pins of clock gates are not within 60 ps at TT: up to 117 ps on
+  the gates of `u_exc_queue/g_store[12]` and `u_exc_select`'s record
+  gate, on a clock net 112 um long, and 88.8 ps at `u_exc_select`'s
+  capture gate (top run 16b, read in a TT session on the patch stage's
+  extraction). Sign-off's clock slew item counts register clock pins, and
+  the patch stage buffers only those.
+- The patch stage's held route repeats the slice ECO's route script,
+  since that script is an input of the slice ECO's stages; its timing
+  sessions repeat `eco_read_corner` for the same reason. The router does
+  not judge corner spacing against held wiring, so the route runs in
+  rounds judged by the router's own checker, which counts 357 markers in
+  the layout before the patch that sign-off does not (run 16b needed
+  three of the four rounds allowed). The patch stage has run on one routed
+  database only.
+- The floorplan check reads every script of a settings folder for the
+  floorplan's variables, so a variable of the same name in another
+  script (the patch's `halo`, renamed in commit 31da905) is taken for the
+  floorplan's.
 - The top's router used 32.3 GB in run 16, 8.6 GB more than in run 15, and
   its memory guard's floor is the only protection of the work beside it.
 - No counter of LOST updates exists, so a dropped REJECT_LOST record shows
@@ -213,6 +240,8 @@ top's router is pinned at twelve and needs 40 GB of free memory to start.
 |---|---|
 | `make slice-final slice-views-route` | the slice from synthesis to GDS and its timing views |
 | `make top-final` | the top from synthesis to GDS |
+| `make top-patch` | the top's patch stage on the routed database: hold on input port paths, clock slew at register pins, a held route in rounds |
+| `make check-patch-bad` | the patch's timing check on the routed database before the patch (must fail) and after it (must pass) |
 | `make signoff` | every level, frozen and ECO, to GDS, the sign-off command on all four configurations (the record check compares with runs/signoff.csv), every own check and the hand-off views; work without shared inputs runs side by side, and `RELEASE=1` adds each configuration's release run after its sign-off run |
 | `make record` | renews runs/signoff.csv from a sign-off run of each level, after a change that moves the figures |
 | `make flat-timing` | flat timing of both levels in sta, SS and FF, both modes, judging slew and capacitance on every net across the level boundary |
