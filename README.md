@@ -219,6 +219,8 @@ is 26,511 cells after placement in run 16 (estimate 17,000).
 - The ECO scripts repeat the slice flow's corner loading and reports, since
   the frozen stages' scripts are inputs of the frozen database and were not
   changed.
+- The integration notes outside sections 1, 5 and 6 give release 1.0's
+  top figures.
 - Earlier weaknesses and the status up to top run 13 are in runs/history.rst.
 
 ## Tools
