@@ -96,9 +96,10 @@ Closed:
 Open:
 
 - `make signoff` from an empty build folder at one commit, and the release
-  after it (about five hours at twelve threads), were not run in this
-  session; the patch stage has run only in the working build folder, on
-  top run 16's routed database.
+  after it (about five hours at twelve threads), have not been run for the
+  repaired design; the patch stage has run only in the working build
+  folder, on top run 16's routed database. The hand-off views were not
+  built on top run 16b.
 - The tops' rows of runs/signoff.csv keep run 15b's figures: top run 16b
   compared 17 of 17 within them, and `make record` was not run on it.
 - F4: the top's router peaked at 32.3 GB of resident memory in run 16
