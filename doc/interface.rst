@@ -286,12 +286,12 @@ performed after edge R. A core reset alone never performs a request twice and
 never changes ``csr_ack`` or ``csr_rdata``. A register port reset alone lowers
 ``csr_ack`` and ``csr_rdata`` after the second rising edge of ``cfg_clk`` that
 follows the fall of ``cfg_rst_n``, and leaves the core and its counters
-running. A request that the port sampled before ``cfg_rst_n`` fell is
-performed at most once and never acknowledged. The port takes its next
-request only after ``csr_req`` has been low, so a host that is not reset with
-the port must lower ``csr_req`` after a time-out. A request raised later is
-served once the port has left reset, also one whose ``csr_req`` is already
-high at that edge.
+running. ``cfg_rst_n`` must be low across at least two rising edges of
+``cfg_clk``, and ``csr_req`` must be low at each of them but the first (the
+host is reset with the port). A request in flight when ``cfg_rst_n`` falls is
+then performed at most once and never acknowledged. A request raised after
+``cfg_rst_n`` rises is served once the port has left reset, also one whose
+``csr_req`` is already high at that edge.
 
 9. Changes for the Replace Rule ECO
 ===================================

@@ -1027,10 +1027,12 @@ it never performs a request twice and never changes read data that the
 
 A register port reset (``cfg_rst_n`` alone) clears the ``cfg_clk`` side and
 the ``clk``-side handshake registers. The flag that arms the port for its
-next request has no reset, so that a request taken before the reset is not
-performed again while ``csr_req`` stays high. The core keeps running and keeps its
-state and counters. The exact edges of both resets are given in section 8 of
-the interface document.
+next request has no reset. It is set at each rising edge of ``cfg_clk`` at
+which ``csr_req`` is low, so a request taken before the reset is not taken
+again until the host has lowered ``csr_req``. The host is reset with the
+port: ``csr_req`` is low at each rising edge of ``cfg_clk`` in the reset but
+the first. The core keeps running and keeps its state and counters. The
+exact edges of both resets are given in section 8 of the interface document.
 
 9. Clocks and Scan
 ==================
