@@ -17,24 +17,19 @@ design after the replace rule ECO), one folder a level in each, and writes
 a manifest of SHA-256 sums with the commit it was built from. The slice's
 views come from its routed database after its electrical stage (for the
 ECO, after the ECO's last session), the top's from its final database with
-the slices' views of the same variant. ``make handoff-frozen`` was run on
-slice run 16 and top run 15b (commit 57d8812), both signed off; its
-manifest is runs/handoff_frozen_manifest.txt. The top's SPEF is the
-router's extraction, which the ECO stage's one via move (a port buffer of
-``scan_out[8]``) does not change in its pins. ``make handoff-eco`` was run
-on slice ECO trial 13 (qar_slice-eco signed off) and the frozen top of run
-15b (commit 35f1a65); its manifest is runs/handoff_eco_manifest.txt. The
-ECO changes the slice alone: its outline, pins, pin order and macro
-placement are those of the frozen slice, and the top's netlist, placement,
-wires and SPEF stay as they are, so the top's views of the ECO variant
-differ from the frozen ones only through the slice's timing views. The
-ECO slice's record-update loop keeps +2.0 ps of setup at SS, where the
-frozen slice kept +72.5 ps.
+the slices' views of the same variant. The top's SPEF is the extraction
+of its patch stage, made after the stage's new cells were routed; the ECO
+stage's port buffer swaps after it change no net's pins.
 
-From top run 16b on, the top's SPEF is the extraction of its patch stage
-(runs/qar_top_route.rst, section 17), made after the stage's new cells
-were routed; the ECO stage's port buffer swaps after it change no net's
-pins.
+The views of release 1.1 (commit 6f389dd) were built by its release run
+from an empty build folder, on the slice, the ECO slice and the top that
+the run built; their manifests are runs/handoff_frozen_manifest.txt and
+runs/handoff_eco_manifest.txt. The ECO changes the slice alone: its
+outline, pins, pin order and macro placement are those of the frozen
+slice, and the top's netlist, placement, wires and SPEF stay as they are,
+so the top's views of the ECO variant differ from the frozen ones only
+through the slice's timing views. The ECO slice's record-update loop keeps
++20.5 ps of setup at SS, where the frozen slice keeps +65.9 ps.
 
 2. Views
 ========
@@ -71,14 +66,16 @@ The slice view's ``clk`` pin carries the slice's own insertion as clock tree
 paths, 146.5 to 193.0 ps at SS. The top hangs each slice on a branch of its
 tree whose arrival puts the slice's internal registers near the mean arrival
 of the top's registers, and does not rely on the tree builder's macro
-balance. In the top's sign-off on run 15b (commit 57d8812) the mean
+balance. In the top's sign-off in the release run of release 1.1 the mean
 arrival of ``clk`` at the top's registers, midway between early and late,
-from which the port budgets count, is 446.3 ps at SS, 344.5 ps at TT and
-289.3 ps at FF, and no register on a port path is more than 26.7 ps from
-it; for ``cfg_clk`` it is 127.5 ps at SS and 71.5 ps at FF. Flat, at func SS, the top's 5,099 registers see 99.3 to 534.2 ps (mean
-479.3 ps, late arrival) and the slices' 11,224 registers 468.3 to 563.0 ps
-(runs/flat_timing_run15b.txt). The clock tree's slew at TT is at most
-34.3 ps.
+from which the port budgets count, is 447.0 ps at SS, 345.7 ps at TT and
+290.5 ps at FF, and no register on a port path is more than 48.7 ps from
+it (the limit is 55.6 ps); for ``cfg_clk`` it is 127.8 ps at SS and
+71.8 ps at FF. Flat, at func SS, the top's 5,099 registers see 98.1 to
+550.4 ps (mean 480.1 ps, late arrival) and the slices' 11,224 registers
+473.2 to 570.6 ps (runs/flat_timing_run16b.txt). The clock tree's slew at
+TT is at most 35.6 ps at register clock pins; clock-gate clock pins reach
+117 ps.
 
 4. Power
 ========
@@ -91,12 +88,13 @@ The feed points are in the sign-off configuration's power fragment, generated
 by ``make feed-points``.
 
 The top's static IR drop, with ideal supplies at its 1,368 VDD and 1,755 VSS
-feed points and each slice drawing the 54.37 mW of its own run, is 0.59%
-(4.13 mV) on VDD and 0.70% (4.92 mV) on VSS, against 2% for the two levels
-together (top sign-off, run 15b). The top's share is therefore 0.6 to
-0.7% and each slice's 0.51% (slice sign-off, run 16). The two were not
-analysed together; if their worst points fell on one cell, the sum would
-be 1.2%. The top's power at TT on the workload bench is 444.5 mW.
+feed points and each slice drawing the 54.42 mW of its own run, is 0.57%
+(3.98 mV) on VDD and 0.72% (5.06 mV) on VSS, against 2% for the two levels
+together (top sign-off in the release run of release 1.1). The top's
+share is therefore 0.6 to 0.7% and each slice's 0.43% on VDD and 0.49% on
+VSS (slice sign-off, same run). The two were not analysed together; if
+their worst points fell on one cell, the sum would be 1.2%. The top's power
+at TT on the workload bench is 444.9 mW.
 
 5. Scan
 =======

@@ -131,8 +131,11 @@ patch's extraction (func +2.3 ps) and the markers that the router's
 checker found new after the last round; its ECO row gives hold in func
 (shift +1.1 ps).
 
-Release 1.0 rebuilt every layout in a fresh clone from an empty build
-folder; its runs are in runs/release_1.0.rst. Each layout repeated the
+Release 1.1 (commit 6f389dd) rebuilt every layout in a fresh clone from
+an empty build folder with one ``make signoff THREADS=12 RELEASE=1``, and
+each repeated slice run 18, slice ECO trial 14 and top run 16b
+(runs/release_1.1.rst). Release 1.0 rebuilt every layout in a fresh clone
+from an empty build folder; its runs are in runs/release_1.0.rst. Each layout repeated the
 signed-off one of the working build folder. Run C, at commit 66ff1f6, is
 the release run: one ``make signoff`` from the empty folder that passed
 every step.

@@ -17,24 +17,20 @@ doc/. Run records are under runs/, the ECO of the replace rule under eco/.
 
 ## Status
 
-Release 1.0 is commit 66ff1f6 (tag `release-1.0`): one `make signoff
-THREADS=12 RELEASE=1` from an empty build folder there gave SIGNOFF PASS on
-`qar_slice`, `qar_top`, `qar_slice-eco` and `qar_top-eco` with every own
-check passing (runs/release_1.0.rst, section 1).
-
-After it, two defects of the frozen RTL were repaired and the slice took
-the port budgets derived on the routed top (F1). Both levels and the ECO
-slice were therefore built again from synthesis in the working build folder
-by `make signoff THREADS=12` on the flow inputs of commit cffa0ba: slice run
-18, top run 16 and slice ECO trial 14. The slices are signed off. Top run
-16 missed hold at FF on a few event inputs and the clock slew limit at TT
-on 12 register clock pins. The top's patch stage (commits f7f4200 and
-884b045, `make top-patch`) repairs both on the routed database, and its
-result, top run 16b, gives SIGNOFF PASS as `qar_top` (30 checks) and as
-`qar_top-eco` (31 checks) in the working build folder
-(runs/qar_top_route.rst, section 17). Until one `make signoff` from an
-empty build folder passes at one commit, the released design is release
-1.0, which lacks the two repairs.
+Release 1.1 is commit 6f389dd (tag `release-1.1`): one `make signoff
+THREADS=12 RELEASE=1` from an empty build folder in a fresh clone gave
+SIGNOFF PASS on `qar_slice`, `qar_top`, `qar_slice-eco` and `qar_top-eco`,
+each in its sign-off run and in its release run, with every own step
+passing (27 steps) and every record compared (runs/release_1.1.rst). It
+holds the PEND and reset repairs of the RTL, the slice's port budgets
+derived on the routed top and the top's patch stage. Its layouts repeat
+slice run 18, slice ECO trial 14 and top run 16b of the working build
+folder. The clone had no lock beside it when the run began, so the slice's
+two runs inside it read the lock check as not applicable; run again in the
+same clone and build folder with the lock beside it, both gave SIGNOFF PASS
+with 29 checks, lock among them (runs/release_1.1_slice_lock.txt). Release
+1.0 (commit 66ff1f6, tag `release-1.0`, runs/release_1.0.rst) is the
+design before the repairs.
 
 Closed:
 
@@ -49,20 +45,13 @@ Closed:
 - F1: the slice carries the budgets derived on top run 15 (commit
   993d4c7): operations -max 700 / -min -17 ps, results -max 514 / -min -38
   ps, reset -max 354 / -min 0 ps.
-- Slice run 18 gives SIGNOFF PASS with 28 checks, with its figures renewed
-  in runs/signoff.csv (runs/qar_slice_signoff_run18.txt). Its first run
-  with the record check comparing failed only setup_slack_ns against run
-  16's figure. Run again after the renewal, it gives SIGNOFF PASS with 29
-  checks, record 16 of 16 (runs/qar_slice_signoff_run18_compare.txt). The record-update loop keeps +65.9 ps at SS for the ECO. Run 17
-  had left it at +48.1 ps, and the repair's claim term was moved to PEND's
-  last select (runs/qar_slice_route.rst, section 7).
-- Slice ECO trial 14 on slice run 18 gives SIGNOFF PASS as `qar_slice-eco`
-  with 29 checks, frozen among them, with its figures renewed
-  (runs/qar_slice_eco_signoff_trial14.txt, runs/qar_slice_eco.rst, section
-  6). Run again after the renewal, it gives SIGNOFF PASS with 30 checks,
-  record 16 of 16 (runs/qar_slice_eco_signoff_trial14_compare.txt). The
-  ECO's scripts ran unchanged. Only its [frozen] table of removed cells was
-  written anew.
+- Slice run 18: SIGNOFF PASS with 29 checks, record 16 of 16; the
+  record-update loop keeps +65.9 ps at SS for the ECO (runs/qar_slice_route.rst,
+  section 7; runs/qar_slice_signoff_run18_compare.txt).
+- Slice ECO trial 14 on slice run 18: SIGNOFF PASS as `qar_slice-eco` with
+  30 checks, frozen among them, record 16 of 16 (runs/qar_slice_eco.rst,
+  section 6). The ECO's scripts ran unchanged; only its [frozen] table of
+  removed cells was written anew.
 - The ECO of the replace rule is specified in Specification, section 5.10,
   Interface, section 9, and the design review, section 5. Its RTL, model
   and test patches are under eco/. `make eco-slice` builds the changed
@@ -70,7 +59,9 @@ Closed:
   slice, and proves each reused frozen net equal by value first.
 - `make handoff` builds the hand-off views of both levels, frozen and ECO
   (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC
-  of each mode). doc/integration.rst gives what chip integration needs.
+  of each mode); the release run built them (runs/handoff_frozen_manifest.txt,
+  runs/handoff_eco_manifest.txt). doc/integration.rst gives what chip
+  integration needs.
 - Record case C7 is closed in the specification (section 5.8), the record
   model, the RTL and the directed tests (design review, section 4).
 - F2: `make signoff` compares with runs/signoff.csv, and `make record`
@@ -80,32 +71,33 @@ Closed:
 - The four-state reset check runs on the synthesized netlists (Icarus 13
   refuses parts of the RTL).
 - The top's hold at FF and clock slew at TT (top run 16b: the patch stage
-  on top run 16's routed database). The event input registers sat on
-  clock leaves fed over an 80 um wire, 87 ps after the budget's reference
-  register at FF; 15 port buffers became hold buffers of the same
-  footprint and 3 hold buffers were added. The 12 register clock pins
-  over the slew limit hung 70 to 100 um from their tree buffers on
-  `u_exc_select`'s gated capture clock; 4 clock buffers now drive them
-  from their centroids. 333 nets were routed with every other wire held,
-  in three rounds: the router does not judge corner spacing against held
-  wiring, and the first patch failed sign-off's routing check and DRC
-  deck on 22 corner spacings (runs/qar_top_signoff_run16b_first.txt), so
-  after each round the router's checker reads the whole die and frees the
-  nets of each new marker for the next round.
+  on top run 16's routed database; runs/qar_top_route.rst, section 17).
+  The event input registers sat on clock leaves fed over an 80 um wire,
+  87 ps after the budget's reference register at FF; 15 port buffers
+  became hold buffers of the same footprint and 3 hold buffers were added.
+  The 12 register clock pins over the slew limit hung 70 to 100 um from
+  their tree buffers on `u_exc_select`'s gated capture clock; 4 clock
+  buffers now drive them from their centroids. 333 nets were routed with
+  every other wire held, in three rounds: the router does not judge corner
+  spacing against held wiring, and the first patch failed sign-off's
+  routing check and DRC deck on 22 corner spacings
+  (runs/qar_top_signoff_run16b_first.txt), so after each round the
+  router's checker reads the whole die and frees the nets of each new
+  marker for the next round.
+- A register port reset: Interface, section 8, states the host's part (at
+  least two rising edges of `cfg_clk` low, `csr_req` low at each but the
+  first); no logic changed.
 
 Open:
 
-- `make signoff` from an empty build folder at one commit, and the release
-  after it (about five hours at twelve threads), have not been run for the
-  repaired design; the patch stage has run only in the working build
-  folder, on top run 16's routed database. The hand-off views were not
-  built on top run 16b.
 - The tops' rows of runs/signoff.csv keep run 15b's figures: top run 16b
-  compared 17 of 17 within them, and `make record` was not run on it.
-- F4: the top's router peaked at 32.3 GB of resident memory in run 16
-  (23.7 GB in run 15), with 8.2 GB least available beside the ECO slice and
-  the slices' sign-off runs. The guard's 40 GB at the start held, but the
-  margin is smaller than the record of run 15 showed.
+  and the release run compared 17 of 17 within them, and `make record` was
+  not run on them.
+- F4: the top's router peaked at 32.3 GB of resident memory in run 16 and
+  in the release run (23.7 GB in run 15), with 8.0 GB least available
+  beside the ECO slice and the slices' sign-off runs. The guard's 40 GB at
+  the start held, but the margin is smaller than the record of run 15
+  showed.
 
 The RTL is frozen at commit 718ef81. Changes since, each naming its reason:
 commit bd58914 (position outputs held low in shift, sign-off item
@@ -142,17 +134,17 @@ Each figure names the commit and the run that produced it.
 | Top outline | at most 106,720 um2 | 106,720 um2 | cffa0ba, top run 16 | met |
 | Top setup at SS, hold at FF, clock slew | no violation | setup +16.0 ps, hold +2.3 ps (both modes, all corners); clock slew 35.6 ps at TT, 0 of 5,193 register clock pins over 60 ps. Top run 16 before the patch: hold -6.4 ps (func) and -8.0 ps (shift), clock slew 88.8 ps on 12 pins | 884b045, top run 16b sign-off (runs/qar_top_signoff_run16b.txt) | met |
 | Top power | | 444.9 mW (each slice at 54.42 mW of its own run) | 884b045, top run 16b sign-off | figure |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (drc, lvs, routing, ir, levels and record, 17 of 17 within run 15b's figures, among them). The first patch (f7f4200, one route round) failed only routing and drc, on 22 corner spacings (runs/qar_top_signoff_run16b_first.txt) | 884b045, top run 16b, `signoff run` (runs/qar_top_signoff_run16b.txt) | met |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (drc, lvs, routing, ir, lock, levels and record, 17 of 17 within run 15b's figures, among them), in the sign-off run and in the release run. The first patch (f7f4200, one route round) failed only routing and drc, on 22 corner spacings (runs/qar_top_signoff_run16b_first.txt) | 884b045, top run 16b, `signoff run` (runs/qar_top_signoff_run16b.txt); 6f389dd, release 1.1 run (runs/release_1.1.rst) | met |
 | Flat timing, SS and FF, both modes | no violation, none across the level boundary | func SS +16.0 ps, func FF +2.3 ps, shift SS +519.2 ps, shift FF +1.4 ps; 0 boundary violations (top run 16 before the patch: func FF -6.4 ps, shift FF -15.9 ps) | 884b045, top run 16b, `make flat-timing` (runs/flat_timing_run16b.txt) | met |
-| Top router memory | inside the machine | 32.3 GB peak, 8.2 GB least available | cffa0ba, top run 16 | met |
+| Top router memory | inside the machine | 32.3 GB peak, 8.0 GB least available | 6f389dd, release 1.1 run (route_memory.rpt); top run 16: 32.3 GB, 8.2 GB | met |
 | ECO slice | SIGNOFF PASS as qar_slice-eco | SIGNOFF PASS, 29 checks; setup +15.8 ps, hold +2.9 ps (SS) and +7.4 ps (FF); cells_added 448 (goal at most 500), nets_rerouted 10,900 (at most 13,500), cells_moved 0 | cffa0ba and fa4a936, slice ECO trial 14, `signoff run --record`; run again comparing: SIGNOFF PASS, 30 checks, record 16 of 16 | met |
 | ECO record-update loop at SS | spend at most the +50 ps reserve | +20.5 ps left | cffa0ba, slice ECO trial 14 | met |
-| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 31 checks (frozen, drc, lvs, routing, levels and record 17 of 17 among them); power 445.0 mW | 884b045, top run 16b with slice ECO trial 14, `signoff run` (runs/qar_top_signoff_eco_run16b.txt) | met |
+| ECO top | SIGNOFF PASS as qar_top-eco | SIGNOFF PASS, 31 checks (frozen, drc, lvs, routing, lock, levels and record 17 of 17 among them), in the sign-off run and in the release run; power 445.0 mW | 884b045, top run 16b with slice ECO trial 14, `signoff run` (runs/qar_top_signoff_eco_run16b.txt); 6f389dd, release 1.1 run | met |
 | Flat timing with the ECO slice | no violation, none across the level boundary | func SS +15.8 ps, func FF +2.3 ps, shift SS +519.2 ps, shift FF +1.4 ps | 884b045, top run 16b with slice ECO trial 14, flat timing with the ECO slice's netlist and parasitics (runs/flat_timing_eco_run16b.txt) | met |
 | CI in a fresh clone, empty HOME | pass | 16 of 16 steps (at four threads) | 884b045, `.ci/run` | met |
-| `make signoff` from an empty build folder | pass, record compared | not run for the repaired design; release 1.0 passed 27 of 27 steps (runs/release_1.0.rst) | 66ff1f6, release run C | open |
-| Release 1.0 (RTL before the repairs) | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29, 30, 30 and 31 checks) | 66ff1f6, release run C | met |
-| Hand-off views | build from make, frozen and ECO | not built on top run 16b; run 16: 18 files of each design built (a design not signed off); release 1.0: runs/handoff_frozen_manifest.txt and runs/handoff_eco_manifest.txt | cffa0ba, `make handoff` in the rebuild | open |
+| `make signoff` from an empty build folder | pass, record compared | 27 of 27 steps passed, SIGNOFF PASS on all four configurations in their sign-off and release runs (qar_slice 28 and 28 checks, lock not applicable with no lock beside the clone, and 29 and 29 with it when run again; qar_top 30 and 30; qar_slice-eco 30 and 30; qar_top-eco 31 and 31), record compared in each; the layouts repeat slice run 18, slice ECO trial 14 and top run 16b | 6f389dd, release 1.1 run (runs/release_1.1.rst, runs/release_1.1_slice_lock.txt) | met |
+| Release 1.1 | `signoff run --release` on every configuration | SIGNOFF PASS on all four (29 with the lock, 30, 30 and 31 checks); release 1.0 (66ff1f6, the RTL before the repairs) passed the same | 6f389dd, release 1.1 run | met |
+| Hand-off views | build from make, frozen and ECO | 18 files of each design (runs/handoff_frozen_manifest.txt, runs/handoff_eco_manifest.txt) | 6f389dd, `make handoff` in the release 1.1 run | met |
 
 Size: the slice holds the record store of 256 series in eight
 `fakeregfile_128x64` macros and its update, forwarding and notional logic,
@@ -220,8 +212,6 @@ is 26,511 cells after placement in run 16 (estimate 17,000).
 - The ECO scripts repeat the slice flow's corner loading and reports, since
   the frozen stages' scripts are inputs of the frozen database and were not
   changed.
-- The integration notes outside sections 1, 5 and 6 give release 1.0's
-  top figures.
 - Earlier weaknesses and the status up to top run 13 are in runs/history.rst.
 
 ## Tools
